@@ -10,10 +10,10 @@ figures that the chip must meet when it places the block. The ports are
 described in *Savory-COV interface*, and the rest of the chip-level rules in
 *Savory-COV integration notes*.
 
-The figures below come from the third full pass, run s9b for the slice and
-run t9 for the top (run record *Third full pass*), in which both levels read
-``SIGNOFF PASS``. Both were built in place, not from a clean checkout, and
-every figure will be replaced by the release run's.
+The figures below come from the release run of release 1.0, ``make
+signoff`` on a clean checkout of commit ``3c5d44a`` (run s10 for the slice,
+run t10 for the top, run record *Release run*), in which both levels read
+``SIGNOFF PASS`` in their whole and their release runs.
 
 Views
 -----
@@ -102,7 +102,7 @@ its place. Note that ``report_clock_latency`` must be given
 ``-include_internal_latency`` here: without it, OpenSTA compares each sink's
 whole latency against the part outside the slice of the sink kept so far,
 and the latest latency it reports at FF is a slice pin at 209.3 ps, not a
-register. The top's models of runs s9b and t9 give these latencies of
+register. The top's models of run t10 give these latencies of
 ``clk``, each within 0.1 ps of the check's own figure.
 
 ============ =============== =============== =============== ===============
@@ -122,7 +122,7 @@ net.
 Integration requirements
 ------------------------
 
-Each requirement is given with its figure from runs s9b and t9.
+Each requirement is given with its figure from runs s10 and t10.
 
 ================================= =============================================================
 Requirement                       Figure
@@ -154,19 +154,18 @@ Static drop                       slice 0.53% from its M6 pins (limit 0.75%); to
 ================================= =============================================================
 
 Flat timing across both levels passes, with 5.0 ps of hold at FF (5.3 ps
-on the probe inputs) and a clock skew of 64.3 ps at SS against 100 ps. The
-block is released only once a single run from a clean checkout passes at
-both levels.
+on the probe inputs) and a clock skew of 64.3 ps at SS against 100 ps. These
+figures come from the same release run.
 
 What was not checked
 --------------------
 
-On the databases of runs s9b and t9, the top's three models pass the timing
+On the databases of runs s10 and t10, the top's three models pass the timing
 check once their ``clk`` insertion is written as above. Before that, the
 check passed the top's SS and TT models with an earliest ``clk`` insertion
 that left out the slices' own latency (up to 135 ps), and failed the FF
 model on figures that came from no register. After that change, ``make
-check-views`` passes on runs s9b and t9: the pin checks of both levels,
+check-views`` passes on runs s10 and t10: the pin checks of both levels,
 the reserved-track check, and all six timing models at SS, TT and FF.
 
 The timing check compares the models in the flow's mode only, in which

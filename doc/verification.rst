@@ -92,7 +92,8 @@ tested where it stands, through the top-level bench, with all eleven runs.
 At the top the bench caught 28 of 30 mutants and 18 of 20 in control logic,
 and covered 99.7% of lines and 99.6% of branches. In the slice it covered
 100% of lines and branches and caught 27 of 30 mutants and 20 of 20 in
-control logic (run s4). These mutants survived at the top:
+control logic (runs s10 and t10 of release 1.0, as in run s4). These
+mutants survived at the top:
 
 ====================================== =========================================================
 Mutant                                 Why no test catches it
@@ -107,6 +108,20 @@ packer's ``next_segment_offset``       where both keep the row parked until the 
 ``take`` stuck at 1 in detect's        ``det_count`` feeds only the busy terms of ``sts_empty``,
 ``det_count``                          and another busy term covers every case it changes
                                        (found by reasoning, not proved)
+====================================== =========================================================
+
+These survived in the slice:
+
+====================================== =========================================================
+Mutant                                 Why no test catches it
+====================================== =========================================================
+a term of counter A's carry prefix     the fault reaches the count only once every bit below
+(``prefix[j] & prefix[...]``) stuck    the affected group is one, which the bench's counts do
+at 0, and the same term inverted       not reach for that group (found by reasoning; the bit
+                                       that the mutant picks was not traced)
+``pack_busy | queue_busy`` stuck at 0  not established; ``slice_tb`` checks ``sts_empty`` timing
+in ``events_busy``                     but is not part of the mutant run, and was not run on
+                                       this mutant
 ====================================== =========================================================
 
 Gate-level runs

@@ -305,3 +305,25 @@ the runs that decided something are beside this table.
      - 0 router markers, drc no class beyond a stock block's, lvs clean
      - 2,443.8 own
      - ``019_third_full_pass.rst``
+   * - s10
+     - cov_slice
+     - 3c5d44a
+     - ``make signoff`` from a clean checkout: synthesis to GDS and views, whole ``signoff run`` and ``--release``: SIGNOFF PASS
+     - +1.9
+     - 0
+     - +5.0 (FF, func and shift)
+     - 0
+     - 0 router markers, drc and lvs clean
+     - 6,690.5
+     - ``022_release_run.rst``
+   * - t10
+     - savory_cov
+     - 3c5d44a
+     - ``make signoff`` from a clean checkout on run s10's views: synthesis to GDS and views, whole ``signoff run`` and ``--release``: SIGNOFF PASS
+     - +9.8
+     - 0
+     - +14.7 (FF)
+     - 0
+     - 0 router markers, drc no class beyond a stock block's, lvs clean
+     - 2,443.8 own
+     - ``022_release_run.rst``

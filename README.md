@@ -11,16 +11,17 @@ placed eight times in the top level `savory_cov`.
 
 ![Routed slice](doc/images/cov_slice_routed.png)
 
-Both levels read `SIGNOFF PASS` in their whole `signoff run`: the slice in
-run s9b and the top, with the eight slices merged, in run t9. Flat timing
-through both levels, clock skew and insertion delay, the IR sum, scan
-shift, the Vt mix, utilization and outline, and the four-state reset pass
-as well, and so do the checks of the hand-off views and each level's
-`signoff run --release` on the same databases. The block is **not
-released**. The rule report still finds clock trunk segments below their
-layers at both levels, and both levels were built in place stage by stage:
-`make signoff` from a clean checkout has not yet run. Both are listed in
-`signoff/pending` or below.
+This is **release 1.0**, built by `make signoff` from a clean checkout
+of commit `3c5d44a` (runs s10 and t10, record *Release run*). Both levels
+read `SIGNOFF PASS` in their whole `signoff run` and in
+`signoff run --release`: the slice `cov_slice`, and the top `savory_cov`
+with the eight slices merged. Flat timing through both levels, clock skew
+and insertion delay, the IR sum, scan shift, the Vt mix, utilization and
+outline, the four-state reset and the checks of the hand-off views pass as
+well. One own check is not met: the rule report finds clock trunk
+segments below their layers at both levels. It stays listed in
+`signoff/pending` with its attempts, and the release note *Savory-COV
+release 1.0* lists it with the other known limits.
 
 The RTL of both levels was frozen at commit `69bdcde`. At freeze the slice
 core is 120.74 x 120.96 um (die 125.06 x 125.28 um) at 53% starting
@@ -41,31 +42,31 @@ design review, no fault found).
 
 ## Targets and results
 
-Figures come from commit `860bb2e` and the runs that the last column names
-(run table and records in `runs/`): run s9b for the slice and run t9 for
-the top, each built in place in one build folder, not from a clean
-checkout. Slack is signoff's, at the slow corner (SS) for setup and the
-fast corner (FF) for hold, with extracted parasitics, 5% OCV and the
-specification's uncertainty. The top is timed by the routed slice's
+Figures come from the release run at commit `3c5d44a`: `make signoff` on
+a fresh clone with an empty build folder, run s10 for the slice and run t10
+for the top (run table and records in `runs/`). Runs s9b and t9, built in
+place from the same flow, gave the same figures. Slack is signoff's, at
+the slow corner (SS) for setup and the fast corner (FF) for hold, with
+extracted parasitics, 5% OCV and the specification's uncertainty. The top is timed by the routed slice's
 Liberty views.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Sign-off, slice | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed | whole `signoff run`, run s9b |
-| Sign-off, top | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks passed | whole `signoff run`, run t9 |
-| Clock `clk`, slice | 1.0 ns | setup +1.9 ps at SS | signoff `slack`, run s9b |
-| Clock `clk`, top | 1.0 ns | setup +9.8 ps at SS | signoff `slack`, run t9 |
-| Hold | 0 ps | slice +5.0 ps at FF in func and shift; top +14.7 ps at FF | signoff `slack`, runs s9b, t9 |
-| Clock slew | 60 ps at TT | slice 41.5 ps; top 43.4 ps | signoff `clocks`, runs s9b, t9 |
-| Slice clock tree | spread 50 ps, mean 280 ps at SS (the slice's own targets) | spread 37.6 ps, mean 186.3 ps at SS; 3,398 hold buffers at the tree stage | signoff `clocks`, run s9b |
-| Flat timing across both levels | no violation | setup +18.5 ps at SS and +155.7 ps at FF; hold +24.3 ps at SS and +5.0 ps at FF (probe inputs +5.3 ps) | `make check-flat-timing`, run t9 |
-| Clock skew through both levels | 100 ps | 64.3 ps at SS, 45.7 ps at FF | `make check-flat-timing`, run t9 |
-| Insertion delay through both levels | 600 ps | 533.3 ps at SS (mean 499.1 ps), 375.3 ps at FF | `make check-flat-timing`, run t9 |
-| Slice size | about 26,000 cells | 38,746 cells after synthesis, 44,087 in the final netlist | signoff `size`, run s9b |
-| Top's own size | about 12,000 cells | 9,031 after synthesis, 18,203 in the final netlist with port, clock and hold buffers | run t9 |
+| Sign-off, slice | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed; `--release` 29 | whole `signoff run`, run s10 |
+| Sign-off, top | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed; `--release` 30 | whole `signoff run`, run t10 |
+| Clock `clk`, slice | 1.0 ns | setup +1.9 ps at SS | signoff `slack`, run s10 |
+| Clock `clk`, top | 1.0 ns | setup +9.8 ps at SS | signoff `slack`, run t10 |
+| Hold | 0 ps | slice +5.0 ps at FF in func and shift; top +14.7 ps at FF | signoff `slack`, runs s10, t10 |
+| Clock slew | 60 ps at TT | slice 41.5 ps; top 43.4 ps | signoff `clocks`, runs s10, t10 |
+| Slice clock tree | spread 50 ps, mean 280 ps at SS (the slice's own targets) | spread 37.6 ps, mean 186.3 ps at SS; 3,398 hold buffers at the tree stage | signoff `clocks`, run s10 |
+| Flat timing across both levels | no violation | setup +18.5 ps at SS and +155.7 ps at FF; hold +24.3 ps at SS and +5.0 ps at FF (probe inputs +5.3 ps) | `make check-flat-timing`, run t10 |
+| Clock skew through both levels | 100 ps | 64.3 ps at SS, 45.7 ps at FF | `make check-flat-timing`, run t10 |
+| Insertion delay through both levels | 600 ps | 533.3 ps at SS (mean 499.1 ps), 375.3 ps at FF | `make check-flat-timing`, run t10 |
+| Slice size | about 26,000 cells | 38,746 cells after synthesis, 44,087 in the final netlist | signoff `size`, run s10 |
+| Top's own size | about 12,000 cells | 9,031 after synthesis, 18,203 in the final netlist with port, clock and hold buffers | run t10 |
 | Compaction width | 6 to 8 | 6 | `runs/001_compact_width.rst` |
-| Slice starting utilization | 53% | 52.39%, core 120.74 x 120.96 um | `make slice-check`, run s9b |
-| Top outline | about 8:1, channels at most 12 um | 1,071.6 x 143.4 um (7.47:1), channels 10.15 um | `make top-check`, run t9 |
+| Slice starting utilization | 53% | 52.39%, core 120.74 x 120.96 um | `make slice-check`, run s10 |
+| Top outline | about 8:1, channels at most 12 um | 1,071.6 x 143.4 um (7.47:1), channels 10.15 um | `make top-check`, run t10 |
 | Throughput | 4,096 probe bits per cycle | 4,096 | signoff `bench`, workload run |
 | Latency | 11 cycles for a fitting beat | every counter write at the eleventh edge | `test=latency`, unit bench `write_latency` |
 | Testbench on RTL and netlists | every run passes | 11 of 11 on the RTL; gate-level 22 of 22 at each level | signoff `bench`, `gatesim` |
@@ -74,15 +75,15 @@ Liberty views.
 | Equivalence and RTL match | proved | pass at both levels, with scan held off | signoff `equiv`, `rtl` |
 | Crossings | every crossing listed | pass at both levels | signoff `crossings` |
 | Four-state reset | no unknown control output | pass | `make reset-xcheck` |
-| Scan shift | every chain shifts | pass on the final netlists: 4 chains of 2,069 flops in each slice, 34 chains at the top | `make check-scan`, run t9 |
-| SLVT share | at most 28% of cells | 6.68% slice, 6.42% top, 6.67% overall | `make check-vt`, run t9 |
+| Scan shift | every chain shifts | pass on the final netlists: 4 chains of 2,069 flops in each slice, 34 chains at the top | `make check-scan`, run t10 |
+| SLVT share | at most 28% of cells | 6.68% slice, 6.42% top, 6.67% overall | `make check-vt`, run t10 |
 | Static IR drop | 0.75% slice, 1.75% top, 2.5% in all | slice 0.53%; top 1.23% VDD, 1.31% VSS; sum 1.84% | signoff `ir`, `make check-ir-sum` |
 | Power on the workload | none | slice 90.1 mW; top 726.0 mW with the eight slices | signoff `power` |
-| Routing | no router marker | 0 at both levels, each route run to the router's own end | runs s9b, t9 |
+| Routing | no router marker | 0 at both levels, each route run to the router's own end | runs s10, t10 |
 | Rule report | clean on each routed level | padding and reserved M7 tracks clean; trunk segments below their layers: slice 92 (180.3 um), top 501 (315.2 um) | `make slice-rules`, `make top-rule-report` |
 | DRC | no class beyond a stock block's | clean at both levels | signoff `drc` |
 | LVS (pin tracing) | no open or short | clean at both levels | signoff `lvs` |
-| Hand-off views | each view read back against its layout | pins, reserved M7 tracks and the six timing models pass; the top's models give the `clk` insertion with the slices' own latency | `make check-views`, runs s9b, t9, record *Top model clock insertion* |
+| Hand-off views | each view read back against its layout | pins, reserved M7 tracks and the six timing models pass; the top's models give the `clk` insertion with the slices' own latency | `make check-views`, runs s10, t10, record *Top model clock insertion* |
 
 Open items:
 
@@ -102,14 +103,11 @@ Open items:
   The model script rewrites those values from the latency with the slices'
   latency included, so it depends on the layout of the written file. It
   stops with an error if a value is not found.
-- `make signoff` has not run from a clean checkout. Runs s9b and t9 were
-  built in place, and some stages were reused by their content stamps.
-  Release 1.0 waits for that run.
 - The slice's setup slack is 1.9 ps. The probe inputs' hold chains must
   cover the top trunk's variation at FF within the 250 ps that the slice
   has at SS, and a buffer takes 2.4 times as long at SS as at FF, so the
   window leaves little margin (record *Slice probe input hold window*).
-- The ECO stage now changes cells: in run s9b it swapped 39 cells to SLVT,
+- The ECO stage changes cells: in runs s9b and s10 it swapped 39 cells to SLVT,
   upsized 4, added 5 hold buffers and routed 81 nets again with no marker.
   Buffer removal is left out of it, since it crashed in run s8.
 
@@ -125,7 +123,7 @@ Open items:
 | `flow/` | synthesis settings and the Tcl stages of each level |
 | `signoff/` | sign-off configuration of each level and the specification's locked limits |
 | `designs/` | the design description that sign-off reads for each level |
-| `doc/` | specification, interface, integration notes and the design review |
+| `doc/` | specification, interface, integration notes, hand-off, verification, the design review and the release note |
 | `runs/` | the run table and the records of the runs that decided something |
 | `scripts/` | the project's own checks of floorplan, scan and other targets, and of the hand-off views |
 
@@ -146,15 +144,14 @@ This runs signoff's lock, design, bench, coverage and mutants checks, the
 slice's flow through placement with its gate checks and floorplan check,
 the top through placement on the placed slice's views with its own gate and
 floorplan checks, an early sign-off of each level, and the four-state reset
-simulation. It took 1,974 s (about 33 minutes) at commit `ecf023f` on a machine loaded
-with other runs.
+simulation. It took 1,782 s (about 30 minutes) at commit `3c5d44a`.
 
 Other targets:
 
 | Target | What it builds or runs |
 |---|---|
 | `make` | both levels to GDS and the hand-off views of each level under `build/handoff`: GDS, netlist, SPEF for SS, TT and FF, SDC for `func` and `shift`, LEF, and Liberty for SS, TT and FF, as *Savory-COV hand-off* describes |
-| `make signoff` | everything that `make` builds, a whole `signoff run` of each level, then every own check |
+| `make signoff` | everything that `make` builds, a whole `signoff run` of each level, then every own check (3 h 41 min in the release run) |
 | `make own-checks` | starting utilization and outline, rule reports, scan shift, Vt mix, flat timing with skew and insertion delay, IR sum, the four-state reset simulation and the checks of the hand-off views |
 | `make check-views`, `make views-bad` | the hand-off views read back against each level's layout and timing, and each of those checks on a damaged copy |
 | `make bench`, `make unit` | the testbench on the RTL, and the unit benches |
