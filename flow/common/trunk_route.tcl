@@ -129,16 +129,61 @@ proc release_nets {stash} {
 }
 
 # Return the boxes around every cell on the trunk nets, grown by margin (dbu), within the die
-proc trunk_pin_windows {block nets margin} {
+# Where two cells' boxes overlap or touch, both are cut back along the wider gap between the cells, leaving a
+# strip (dbu) between them. Open windows that merged let the router run a low segment from one cell to the
+# next that lies within 0.5 um of neither (23 segments in run s7-trunk). A cut stops at the cell's own edge.
+proc trunk_pin_windows {block nets margin strip} {
   set die [$block getDieArea]
-  set windows {}
+  set cells {}
   foreach net $nets {
     foreach iterm [$net getITerms] {
       set box [[$iterm getInst] getBBox]
-      lappend windows [list [expr {max([$box xMin] - $margin, [$die xMin])}] [expr {max([$box yMin] - $margin, [$die yMin])}] \
-        [expr {min([$box xMax] + $margin, [$die xMax])}] [expr {min([$box yMax] + $margin, [$die yMax])}]]
+      dict set cells [[$iterm getInst] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  set boxes [dict values $cells]
+  set windows [lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    list [expr {max($x0 - $margin, [$die xMin])}] [expr {max($y0 - $margin, [$die yMin])}] \
+      [expr {min($x1 + $margin, [$die xMax])}] [expr {min($y1 + $margin, [$die yMax])}]
+  }]
+
+  # Cut the windows of neighbouring cells apart
+  set count [llength $boxes]
+  set cuts 0
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $boxes $i] ax0 ay0 ax1 ay1
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $boxes $j] bx0 by0 bx1 by1
+      set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+      set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+      if {$gap_x > 2 * $margin || $gap_y > 2 * $margin} continue
+      incr cuts
+      if {$gap_y >= $gap_x} {
+        set axis 1
+        if {$ay0 < $by0} {
+          lassign [list $i $j $ay1 $by0] low high low_edge high_edge
+        } else {
+          lassign [list $j $i $by1 $ay0] low high low_edge high_edge
+        }
+      } else {
+        set axis 0
+        if {$ax0 < $bx0} {
+          lassign [list $i $j $ax1 $bx0] low high low_edge high_edge
+        } else {
+          lassign [list $j $i $bx1 $ax0] low high low_edge high_edge
+        }
+      }
+      set middle [expr {($low_edge + $high_edge) / 2}]
+      set low_limit [expr {max($low_edge, $middle - $strip / 2)}]
+      set high_limit [expr {min($high_edge, $middle + $strip / 2)}]
+      set low_window [lindex $windows $low]
+      set high_window [lindex $windows $high]
+      lset windows $low [expr {$axis + 2}] [expr {min([lindex $low_window [expr {$axis + 2}]], $low_limit)}]
+      lset windows $high $axis [expr {max([lindex $high_window $axis], $high_limit)}]
+    }
+  }
+  puts "trunk: [llength $boxes] trunk cells, $cuts pairs of windows cut apart"
   return $windows
 }
 
@@ -214,9 +259,10 @@ proc trunk_marker_count {report} {
 }
 
 # Route the trunk nets again on their own layers, with every other routed net held as it is
-# Layers below the trunk are blocked outside windows of margin (dbu) around the trunk's cells. Returns the
-# router's marker count; its last markers are against held nets, which cannot move in this session.
-proc route_trunk_alone {block lower_layers margin report iterations} {
+# Layers below the trunk are blocked outside windows of margin (dbu) around the trunk's cells, kept a strip
+# (dbu) apart. Returns the router's marker count; its last markers are against held nets, which cannot move
+# in this session.
+proc route_trunk_alone {block lower_layers margin strip report iterations} {
   lassign [split_trunk_nets $block] trunk_nets other_nets
   puts "trunk: [llength $trunk_nets] trunk nets, [llength $other_nets] other routed nets held"
   set stash [hold_nets $block $other_nets]
@@ -232,7 +278,7 @@ proc route_trunk_alone {block lower_layers margin report iterations} {
   }
 
   # Block the lower layers outside the windows
-  set windows [trunk_pin_windows $block $trunk_nets $margin]
+  set windows [trunk_pin_windows $block $trunk_nets $margin $strip]
   set obstructions [block_below_trunk $block $lower_layers [window_complement $block $windows]]
   puts "trunk: [llength $windows] pin windows, [llength $obstructions] obstructions on $lower_layers"
 
@@ -268,4 +314,56 @@ proc repair_around_trunk {block report} {
   detailed_route -save_guide_updates -output_drc $report -verbose 1
   release_nets $stash
   return [trunk_marker_count $report]
+}
+
+# Return each trunk net's wire shapes as a sorted list of layer and box, vias included
+proc trunk_wire_shapes {block} {
+  set shapes {}
+  foreach net [lindex [split_trunk_nets $block] 0] {
+    set boxes {}
+    if {[$net getWire] ne "NULL"} {
+      set paths [odb::dbWirePathItr]
+      set path [odb::dbWirePath]
+      set path_shape [odb::dbWirePathShape]
+      $paths begin [$net getWire]
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [odb::dbWirePathShape_shape_get $path_shape]
+          set layer [expr {[$shape isVia] ? [[$shape getTechVia] getName] : [[$shape getTechLayer] getName]}]
+          lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    dict set shapes [$net getName] [lsort $boxes]
+  }
+  return $shapes
+}
+
+# Print the trunk nets whose wires changed between two sets of shapes, with the new shapes on lower layers
+proc report_trunk_changes {before after lower_layers} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set changed 0
+  dict for {name shapes} $after {
+    set old [dict get $before $name]
+    if {$shapes eq $old} continue
+    incr changed
+    set added {}
+    set low {}
+    foreach shape $shapes {
+      if {$shape in $old} continue
+      lappend added $shape
+      if {[lindex $shape 0] in $lower_layers} {
+        lappend low $shape
+      }
+    }
+    puts [format "trunk change: %s, %d shapes before, %d after, %d new, %d new below the trunk" $name \
+      [llength $old] [llength $shapes] [llength $added] [llength $low]]
+    foreach shape $low {
+      lassign $shape layer x0 y0 x1 y1
+      puts [format "  %s (%.3f %.3f) (%.3f %.3f)" $layer [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+        [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+    }
+  }
+  puts "trunk change: $changed trunk nets rerouted"
+  return $changed
 }
