@@ -152,14 +152,15 @@ $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/grt.odb $(SLICE_BUILD)/stamps/route
 	$(call slice_stage,route,,$(SLICE_ROUTE_THREADS),$(SLICE_ROUTE_LIMIT))
 
 # Trial: the clock trunk routed again on its own layers, with every other net held as the route left it, the
-# markers repaired around the held trunk, and a last route with every net ordinary. No later stage reads
-# trunk.odb.
+# nets that strayed below the trunk routed again in their own windows, the markers repaired around the held
+# trunk, and a last route with every net ordinary. No later stage reads trunk.odb.
 $(SLICE_BUILD)/stamps/trunk: slice-force
-	$(call slice_stamp,trunk,$(SLICE_COMMON) $(SLICE_FLOW)/trunk.tcl $(SLICE_FLOW)/trunk_repair.tcl \
-	  $(SLICE_FLOW)/trunk_last_route.tcl flow/common/trunk_route.tcl rules/clock_layers.tcl,)
+	$(call slice_stamp,trunk,$(SLICE_COMMON) $(SLICE_FLOW)/trunk.tcl $(SLICE_FLOW)/trunk_strays.tcl \
+	  $(SLICE_FLOW)/trunk_repair.tcl $(SLICE_FLOW)/trunk_last_route.tcl flow/common/trunk_route.tcl rules/clock_layers.tcl,)
 
 $(SLICE_BUILD)/trunk.odb: $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/stamps/trunk
 	$(call slice_stage,trunk,,,$(SLICE_ROUTE_LIMIT))
+	$(call slice_stage,trunk_strays,,,$(SLICE_ROUTE_LIMIT))
 	$(call slice_stage,trunk_repair,,,$(SLICE_ROUTE_LIMIT))
 	$(call slice_stage,trunk_last_route,,,$(SLICE_ROUTE_LIMIT))
 

@@ -258,13 +258,19 @@ proc trunk_marker_count {report} {
   return $count
 }
 
-# Route the trunk nets again on their own layers, with every other routed net held as it is
-# Layers below the trunk are blocked outside windows of margin (dbu) around the trunk's cells, kept a strip
-# (dbu) apart. Returns the router's marker count; its last markers are against held nets, which cannot move
-# in this session.
-proc route_trunk_alone {block lower_layers margin strip report iterations} {
-  lassign [split_trunk_nets $block] trunk_nets other_nets
-  puts "trunk: [llength $trunk_nets] trunk nets, [llength $other_nets] other routed nets held"
+# Route trunk nets again on their own layers, with every other routed net held as it is
+# Layers below the trunk are blocked outside windows of margin (dbu) around the cells of the nets routed,
+# kept a strip (dbu) apart. Returns the router's marker count; its last markers are against held nets, which
+# cannot move in this session.
+proc route_trunk_alone {block trunk_nets lower_layers margin strip report iterations} {
+  set other_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    if {$net ni $trunk_nets} {
+      lappend other_nets $net
+    }
+  }
+  puts "trunk: [llength $trunk_nets] trunk nets to route, [llength $other_nets] other routed nets held"
   set stash [hold_nets $block $other_nets]
 
   # Take the trunk's wires and guides off
@@ -298,6 +304,47 @@ proc route_trunk_alone {block lower_layers margin strip report iterations} {
   set markers [trunk_marker_count $report]
   puts "trunk: $markers router markers with the other nets held"
   return $markers
+}
+
+# Return the trunk nets with a wire below the lowest trunk layer that lies farther than margin (dbu) from
+# every cell of its own net, which is the rule report's test of a segment
+proc stray_trunk_nets {block lowest_layer margin} {
+  set lowest_level [[[ord::get_db_tech] findLayer $lowest_layer] getRoutingLevel]
+  set strays {}
+  foreach net [lindex [split_trunk_nets $block] 0] {
+    if {[$net getWire] eq "NULL"} continue
+    set boxes [lmap iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+    }]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set stray 0
+    $paths begin [$net getWire]
+    while {!$stray && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] >= $lowest_level} continue
+        set inside 0
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {[$shape xMin] >= $x0 && [$shape yMin] >= $y0 && [$shape xMax] <= $x1 && [$shape yMax] <= $y1} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          set stray 1
+          break
+        }
+      }
+    }
+    if {$stray} {
+      lappend strays $net
+    }
+  }
+  return $strays
 }
 
 # Repair the markers that the trunk route left, with the trunk held and every other net free to move

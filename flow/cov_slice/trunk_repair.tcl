@@ -3,16 +3,13 @@
 source flow/common/stage.tcl
 source flow/common/trunk_route.tcl
 set ::clock_tree_built 1
-open_stage trunk_first
+open_stage trunk_strays
 set_routing_layers -signal M2-M6
 source rules/clock_layers.tcl
 set block [ord::get_db_block]
 
-# Repair the trunk route's markers around the held trunk
-set markers [trunk_marker_count $build/reports/trunk_drc.rpt]
-if {$markers > 0} {
-  set markers [repair_around_trunk $block $build/reports/trunk_repair_drc.rpt]
-}
+# Repair the trunk routes' markers around the held trunk
+set markers [repair_around_trunk $block $build/reports/trunk_repair_drc.rpt]
 puts "router markers around the held trunk: $markers"
 
 # Keep the database for the last route, which judges every net against the trunk's ordinary wires
