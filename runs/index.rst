@@ -305,3 +305,14 @@ the runs that decided something are beside this table.
      - 0 router markers, drc no class beyond a stock block's, lvs clean
      - 2,443.8 own
      - ``019_third_full_pass.rst``
+   * - s9b-trunk
+     - cov_slice
+     - 3ac73b7 (trunk route), 14cdc25 (strays, repair, last route, ECO, final)
+     - trunk trial on run s9b's route with windows cut apart, strays routed again, last route of every net; ECO, final and GDS from ``trunk.odb``
+     - +5.4
+     - 0
+     - +3.0 (FF, flow report)
+     - 0
+     - 0 router markers, routing, drc and lvs pass; trunk rule 1 segment (0.12 um)
+     - 6,692.4
+     - ``021_clock_trunk_fourth.rst``
