@@ -35,11 +35,10 @@ route, so they cannot keep one net out of another net's boxes.
 
 The 14 corner spacing faults of run s7-trunk lay between nets of which one
 was held as special wiring while the other was routed. Held wiring also
-carries no non-default rule. The two root nets ``clk`` and
-``clknet_0_clk`` are the
-only nets with the tree's rule ``CTS_NDR_0``, which doubles the spacing on
-every layer, and the last route of this run found 8 metal spacing markers
-(5 on M2, one each on M3, M5 and M6) that the repair session had not
+carries no non-default rule. The two root nets ``clk`` and ``clknet_0_clk``
+are the only nets with the tree's rule ``CTS_NDR_0``, which doubles the
+spacing on every layer, and the last route of this run found 8 metal spacing
+markers (5 on M2, one each on M3, M5 and M6) that the repair session had not
 reported, and rerouted exactly those two nets to clear them.
 
 Fix

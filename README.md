@@ -96,7 +96,11 @@ Open items:
   trunk again with every other net held cut the slice's segments to 23,
   but signoff's routing found 14 M3 corner spacing faults against the held
   wiring (run s7-trunk), so no later stage reads it. The record *Clock
-  trunk on its own layers* gives the causes and the next steps.
+  trunk on its own layers* gives the causes. A fourth attempt on run s9b's
+  route kept the trunk cells' open windows apart and ended with a route of
+  every net as ordinary wiring: signoff's routing, drc and lvs pass on its
+  GDS, but one segment of 0.12 um on `clk` is left (run s9b-trunk, record
+  *Clock trunk, fourth attempt*), so no later stage reads it either.
 - The top's timing models are written by OpenSTA's `write_timing_model`,
   which leaves the slices' own clock latency out of the `clk` insertion.
   The model script rewrites those values from the latency with the slices'
@@ -160,5 +164,5 @@ Other targets:
 | `make bench`, `make unit` | the testbench on the RTL, and the unit benches |
 | `make slice-place`, `make top-place` | each level through placement |
 | `make slice-route`, `make top-route` | each level through detailed routing |
-| `make slice-trunk`, `make top-trunk` | a trial: the clock trunk routed again on its own layers with every other net held, and the markers repaired around it; no later stage reads it |
+| `make slice-trunk`, `make top-trunk` | a trial: the clock trunk routed again on its own layers with every other net held, and the markers repaired around it, with (in the slice) a second route of the nets that stray below the trunk and a last route of every net; no later stage reads it |
 | `make slice-eco` | the timing ECO stage on the routed slice, which `make` runs and which changes nothing when the routed timing is met |
