@@ -176,6 +176,19 @@ What failed or was not checked
   extra spacing, so that the last route has nothing to repair on them. The
   cause of the 8 markers is inferred from the two nets that were rerouted,
   since the router's report keeps only the last iteration's markers.
+- A hand session routed ``clk`` alone again on ``trunk.odb`` in its own
+  window, with every other net held (``trunk_strays.tcl`` opening
+  ``trunk``, 188 s, database ``trunk_clk.odb``, not taken further). It
+  kept ``clk`` on M5 and M6 but ended at 1 marker::
+
+     Metal Spacing  net:_16931_ net:clk  (62.819 61.472) (62.860 61.504) on M6
+
+  The first session had a marker on the same net pair at the same place.
+  ``clk`` must shift from the port's track to the buffer's below
+  ``clkbuf_0_clk``, and with M4 closed that shift lands on M6 beside
+  ``_16931_`` at twice the spacing. A port placed on the buffer input's
+  track, or a repair that keeps the rule against held root nets, would
+  remove the conflict. Neither was tried.
 - signoff's ``slack`` and ``clocks`` were not run on this database. Hold
   at FF is 3.0 ps in the flow's report, 2 ps less than run s9b's.
 - The slice's views were not written from this database, and
