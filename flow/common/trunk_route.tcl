@@ -34,10 +34,36 @@ proc split_trunk_nets {block} {
   return [list $trunk $other]
 }
 
-# Copy a net's wire shapes into special wiring of the same net
+# Return the spacing that a net's non-default rule adds on each layer above M1, in dbu, as a dict by layer
+proc rule_extra_spacing {net} {
+  set rule [$net getNonDefaultRule]
+  set extra {}
+  if {$rule eq "NULL"} {
+    return $extra
+  }
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} continue
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} continue
+    set added [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+    if {$added > 0} {
+      dict set extra [$layer getName] $added
+    }
+  }
+  return $extra
+}
+
+# Add a box to special wiring, grown on each side by the layer's entry in grow (dbu)
+proc add_special_box {swire layer x0 y0 x1 y1 grow} {
+  set margin [expr {[dict exists $grow [$layer getName]] ? [dict get $grow [$layer getName]] : 0}]
+  odb::dbSBox_create $swire $layer [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] \
+    [expr {$y1 + $margin}] NONE
+}
+
+# Copy a net's wire shapes into special wiring of the same net, each metal box grown by its layer's entry in grow
 # The path iterator gives the segments and vias, and the decoder the router's patches, which the
 # iterator leaves out (a patch's offsets count from the point before it).
-proc wire_to_special {net} {
+proc wire_to_special {net {grow {}}} {
   set tech [ord::get_db_tech]
   set wire [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
@@ -51,8 +77,15 @@ proc wire_to_special {net} {
       if {[$shape isVia]} {
         set point [odb::dbWirePathShape_point_get $path_shape]
         odb::dbSBox_create $swire [$shape getTechVia] [$point getX] [$point getY] NONE
+        if {[dict size $grow] == 0} continue
+        foreach box [[$shape getTechVia] getBoxes] {
+          set layer [$box getTechLayer]
+          if {[$layer getType] ne "ROUTING"} continue
+          add_special_box $swire $layer [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+            [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}] $grow
+        }
       } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        add_special_box $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $grow
       }
     }
   }
@@ -74,7 +107,7 @@ proc wire_to_special {net} {
       # The decoder's rectangle has no Tcl binding, so its four offsets are read from the wire's data
       set index [$decoder getJunctionId]
       lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x0 y0 x1 y1
-      odb::dbSBox_create $swire $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] NONE
+      add_special_box $swire $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] $grow
     }
   }
   return $swire
@@ -84,6 +117,9 @@ proc wire_to_special {net} {
 # the net's guides aside. Returns what release_nets needs to undo it.
 # The detailed router routes no special net and leaves special wiring in place, while it checks every new
 # route against that wiring. It deletes a special net's ordinary wire when it writes back, hence the copy.
+# Special wiring carries no non-default rule, so the held shapes of a net with one are grown by the spacing
+# the rule adds. Held at their own size, the root nets let the repair leave 8 markers against the tree's
+# doubled spacing, and the last route rerouted both root nets to clear them.
 proc hold_nets {block nets} {
   set stash {}
   foreach net $nets {
@@ -92,7 +128,11 @@ proc hold_nets {block nets} {
     $copy append [$net getWire]
     $copy detach
     odb::dbNet_destroy $holder
-    wire_to_special $net
+    set grow [rule_extra_spacing $net]
+    if {[dict size $grow] > 0} {
+      puts "hold: [$net getName] grown by [[$net getNonDefaultRule] getName]'s extra spacing, [dict values $grow] dbu on [dict keys $grow]"
+    }
+    wire_to_special $net $grow
     odb::dbWire_destroy [$net getWire]
     set guides {}
     foreach guide [$net getGuides] {
