@@ -153,16 +153,19 @@ $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/grt.odb $(SLICE_BUILD)/stamps/route
 
 # Trial: the clock trunk routed again on its own layers, with every other net held as the route left it, the
 # nets that strayed below the trunk routed again in their own windows, the markers repaired around the held
-# trunk, and a last route with every net ordinary. No later stage reads trunk.odb.
+# trunk, a last route with every net ordinary, and the nets that it took below the trunk routed once more
+# alone. No later stage reads trunk.odb.
 $(SLICE_BUILD)/stamps/trunk: slice-force
 	$(call slice_stamp,trunk,$(SLICE_COMMON) $(SLICE_FLOW)/trunk.tcl $(SLICE_FLOW)/trunk_strays.tcl \
-	  $(SLICE_FLOW)/trunk_repair.tcl $(SLICE_FLOW)/trunk_last_route.tcl flow/common/trunk_route.tcl rules/clock_layers.tcl,)
+	  $(SLICE_FLOW)/trunk_repair.tcl $(SLICE_FLOW)/trunk_last_route.tcl $(SLICE_FLOW)/trunk_last_strays.tcl \
+	  flow/common/trunk_route.tcl rules/clock_layers.tcl,)
 
 $(SLICE_BUILD)/trunk.odb: $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/stamps/trunk
 	$(call slice_stage,trunk,,,$(SLICE_ROUTE_LIMIT))
 	$(call slice_stage,trunk_strays,,,$(SLICE_ROUTE_LIMIT))
 	$(call slice_stage,trunk_repair,,,$(SLICE_ROUTE_LIMIT))
 	$(call slice_stage,trunk_last_route,,,$(SLICE_ROUTE_LIMIT))
+	$(call slice_stage,trunk_last_strays,,,$(SLICE_ROUTE_LIMIT))
 
 # Timing ECO on the routed slice, with the same time-out
 SLICE_FINAL_SOURCE ?= eco

@@ -26,4 +26,4 @@ if {$markers > 0} {
   save_stage trunk_markers
   exit 1
 }
-save_stage trunk
+save_stage trunk_last
