@@ -202,3 +202,209 @@ What failed or was not checked
   make from ``14cdc25``, without a rerun of the first session.
 - The top's trunk stage was changed alike in its first session but was not
   run.
+
+Fifth attempt: run s9b-trunk5
+-----------------------------
+
+Run s9b-trunk5 starts again from the first session's database of run
+s9b-trunk (``trunk_first.odb``, which was not run again) and runs the
+later sessions at 4 threads with two changes: a held net with a
+non-default rule keeps that rule's spacing, and a new fifth session routes
+alone the trunk nets that the last route took below the trunk. The trial
+ends with 0 segments and 0 router markers.
+
+Cause
+~~~~~
+
+The repair session held the two root nets as special wiring at their own
+size, so the router kept the LEF's spacing from them, not the doubled
+spacing of ``CTS_NDR_0``. On ``trunk_strays.odb`` the shift of ``clk`` on
+M6 lies one track above the signal net ``_16931_``, 32 nm apart where the
+rule asks for 64 nm::
+
+   clk       M6 (62.684 61.504) (62.812 61.536)
+   _16931_   M6 (61.004 61.440) (90.652 61.472)
+
+The first session had reported this pair, and a short with ``_18488_`` on
+the shift's own track. The repair moved ``_18488_`` but, judging the LEF's
+spacing only, left ``_16931_`` in place. The last route judged the rule,
+and it rerouted ``clk`` with its shift on M4.
+
+Fix
+~~~
+
+1. ``hold_nets`` grows every metal box of a held net with a non-default
+   rule, the metal of its vias included, by the spacing that the rule
+   adds: 18 nm on M2 and M3, 24 nm on M4 and M5 and 32 nm on M6. M1 keeps
+   its size, since a grown pin contact would reach the cell's other pins.
+   The strays, repair and last strays sessions hold the root nets this
+   way.
+2. ``trunk_last_strays``: after the last route (which now writes
+   ``trunk_last.odb``), every trunk net with lower metal farther than
+   0.5 um from its own cells is routed again alone, in its own windows,
+   with every other net held. A marker fails the stage.
+
+A grown box on M4 to M6 is wider than the width at which the LEF's
+spacing table asks for 72 nm, so the repair keeps other nets 96 nm (M4,
+M5) or 104 nm (M6) from a root wire, where the rule asks for 48 or 64 nm.
+This costs tracks beside the two root nets only.
+
+Results
+~~~~~~~
+
+============================ ==================== ==================== ====================
+Session                      Figure               s9b-trunk            s9b-trunk5
+============================ ==================== ==================== ====================
+``trunk_strays``             markers by iteration 9, 2, 2, 0           9, 2, 2, 0
+                             time                 351 s                381 s
+``trunk_repair``             markers by iteration 40, 40, 40, 3, 3, 0  122, 122, 122, 42, 0
+                             time                 1,129 s              1,409 s
+``trunk_last_route``         markers by iteration 8, 8, 8, 5, 5, 0     2, 2, 2, 0
+                             root nets rerouted   2                    2
+                             trunk segments after 1, 0.12 um           1, 0.12 um
+                             time                 1,454 s              1,354 s
+``trunk_last_strays``        markers by iteration none                 6, 0
+                             trunk segments after none                 0
+                             time                 none                 about 130 s
+============================ ==================== ==================== ====================
+
+The repair's first iteration found 122 markers against run s9b-trunk's
+40, the extra ones against the grown root nets (34 metal spacing markers
+on M5 and 17 on M6, where run s9b-trunk had 2 and 0). The last route's first iteration found 2 M2
+metal spacing markers where run s9b-trunk had found 8 on M2, M3, M5 and
+M6, so the M5 and M6 conflicts are gone. The router keeps only the last
+iteration's markers, and it cleared both, so they are not listed. It
+rerouted both root nets at the root buffer only::
+
+   trunk change: clk, 11 shapes before, 11 after, 11 new, 3 new below the trunk
+     M3 (62.712 63.843) (62.730 64.350)
+     M4 (62.688 62.064) (62.808 62.088)
+     M4 (62.688 63.840) (62.733 63.864)
+   trunk change: clknet_0_clk, 41 shapes before, 42 after, 13 new, 2 new below the trunk
+     M3 (62.964 64.275) (62.982 64.314)
+     M4 (62.961 64.272) (63.000 64.296)
+
+``clk``'s shift went to M4 again, now at y = 62.06 um, 2.2 um below
+``clkbuf_0_clk``. The last strays session routed ``clk`` alone, with M4
+closed outside the buffer's window, and ended at 0 markers with the shift
+on M6::
+
+   trunk strays after the last route: 1 nets, clk
+   trunk: 0 router markers with the other nets held
+   trunk change: clk, 11 shapes before, 11 after, 11 new, 2 new below the trunk
+     M3 (62.712 63.891) (62.730 64.314)
+     M4 (62.688 63.888) (62.733 63.912)
+   trunk strays after their own route: 0 nets
+
+The rule report (``rules/rule_report.tcl``) on the sessions' databases::
+
+   trunk_strays.odb    clock_trunk  PASS  0 segments, 0.00 um below M5 on 84 trunk nets
+   trunk_repaired.odb  clock_trunk  PASS  0 segments, 0.00 um below M5 on 84 trunk nets
+   trunk_last.odb      clock_trunk  FAIL  1 segments, 0.12 um below M5 on 84 trunk nets,
+                                    first: clk M4 0.12 um at (62.69 62.06)
+   trunk.odb           clock_trunk  PASS  0 segments, 0.00 um below M5 on 84 trunk nets
+
+ECO and final stages
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO was pointed at the trial's output as in run s9b-trunk: run s9b's
+``route.odb`` and ``route.spef`` were copied aside, ``trunk.odb`` was
+copied over ``route.odb``, and ``make SLICE_ROUTE_THREADS=4 slice-final``
+extracted the SPEF again and ran the ECO, final, GDS and report stages.
+Afterwards run s9b's files were moved back with their dates, and the
+trial's SPEF is ``trunk.spef``. The first ECO run was killed (exit 137)
+2.7 minutes into its detailed route, while another run held most of the
+machine's memory, and the second ran through::
+
+   eco: setup -12.3 ps, hold 1.5 ps, 0 slew and 0 capacitance violations
+   [INFO RSZ-0051] Resized 113 instances: 19 up, 0 up match, 0 down, 94 VT
+   [INFO RSZ-0032] Inserted 27 hold buffers.
+   eco: 223 nets to route again
+   router markers: 0
+
+Its detailed route went through 445, 20, 4, 1, 1 and 0 markers (1,338 s
+for the stage). ``make slice-rules`` on ``final.odb``::
+
+   padding          PASS  0 cells of 182 padded masters too close
+   clock_trunk      PASS  0 segments, 0.00 um below M5 on 84 trunk nets
+   clock_trunk_wired PASS  0 trunk nets without wires
+   rule_report: placement and routing rules clean
+
+=========================== =================== =================== ===================
+Figure (flow reports)       s9b                 s9b-trunk           s9b-trunk5
+=========================== =================== =================== ===================
+Trunk segments below M5     92, 180.3 um        1, 0.12 um          0
+Setup at SS                 +1.9 ps             +5.4 ps             +5.2 ps
+Hold at SS                  +24.3 ps            +20.4 ps            +20.5 ps
+Setup at FF                 +100.8 ps           +102.7 ps           +101.7 ps
+Hold at FF                  +5.0 ps             +3.0 ps             +1.7 ps
+Register clocks at SS       165.4 to 203.0 ps,  164.2 to 205.5 ps,  163.0 to 204.4 ps,
+                            mean 186.3 ps       mean 187.8 ps       mean 186.6 ps
+Register clocks at FF       104.4 to 133.7 ps,  103.8 to 137.0 ps,  103.1 to 136.4 ps,
+                            mean 120.0 ps       mean 121.5 ps       mean 120.8 ps
+ECO before repair (SS)      setup -6.9 ps,      setup -12.3 ps,     setup -12.3 ps,
+                            hold +1.3 ps        hold +1.5 ps        hold +1.5 ps
+ECO changes                 43 resized, 5 hold  114 resized, 27     113 resized, 27
+                            buffers, 81 nets    hold buffers, 223   hold buffers, 223
+                                                nets                nets
+Cells, SLVT cells           44,087, 2,945       44,109, 3,000       44,109, 3,000
+=========================== =================== =================== ===================
+
+Timing figures are the final stage's reports on extracted parasitics, not
+signoff's. Hold at FF is 1.3 ps below run s9b-trunk's and 3.3 ps below run
+s9b's.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/cov_slice.toml --only routing,drc,lvs,slack,clocks
+--out build/signoff/trunk5 -j 4`` on the GDS and database of the final
+stage::
+
+   PASS  lvs          7 of 7 items passed, 79 s
+   PASS  slack        36 of 36 items passed, 307 s
+   PASS  routing      6 of 6 items passed, 438 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  clocks       10 of 10 items passed, 701 s
+   PASS  drc          3 of 3 items passed, 762 s
+           note: the deck ran on 36 of the die's 169 windows; --seed draws others
+   figures: wire_length_um=3.7474e+05 period_ns=1 setup_slack_ns=0.00516 hold_slack_ns=0.001743
+
+The worst setup is +5.2 ps at SS (``probe_data[155]`` into the probe
+input register) and the worst hold +1.7 ps at FF, in both modes. Register
+clock skew at the port is 14.0 ps at SS against 50 ps, and the worst clock
+slew at TT is 41.5 ps against 60 ps. signoff's routing does not judge the
+root nets' doubled spacing, as its note says, and its drc ran on 36 of the
+169 windows.
+
+What failed or was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The last route still found 2 markers on the root nets and rerouted
+  them, so the trunk rule holds only because the last strays session puts
+  ``clk`` back on its layers afterwards. The 2 markers were cleared by the
+  router and are not listed. Both nets changed only near
+  ``clkbuf_0_clk``, so the markers presumably lay there, between shapes
+  that the repair could not judge: two held nets, or a held net and a
+  cell's pin.
+- The last strays session routes ``clk`` with every other net held, so
+  the router did not judge corner spacing between ``clk``'s new wires and
+  the held nets (the faults of run s7-trunk). Only signoff's routing and
+  drc checked it.
+- The grown boxes ask for more spacing on M4 to M6 than the rule does
+  (96 or 104 nm for 48 or 64 nm), which the repair paid with 82 more
+  markers in its first iteration and 280 s.
+- The first session was not run again: ``trunk_first.odb`` is run
+  s9b-trunk's, from commit ``3ac73b7``. The strays, repair and last route
+  sessions ran by hand, with make's command line, at commit ``2618742``,
+  and the last strays session at ``862ffa5``, whose only other change is
+  the name of the last route's database, so ``trunk.odb`` of the last
+  route was copied to ``trunk_last.odb``. The stage's stamp was not
+  written, so ``make slice-trunk`` would run all five sessions again.
+- The ECO and final stages ran through make at commit ``862ffa5``. No
+  later stage reads ``trunk.odb`` in the flow: the ECO was pointed at it
+  by hand as described above.
+- The slice's views were not written from this database, the whole
+  ``signoff run`` was not made, and ``TOP_SLICE_MEAN_PS`` was not set from
+  its clock mean. The top's trunk stage shares the changed hold and was
+  not run.

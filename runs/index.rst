@@ -316,3 +316,14 @@ the runs that decided something are beside this table.
      - 0 router markers, routing, drc and lvs pass; trunk rule 1 segment (0.12 um)
      - 6,692.4
      - ``021_clock_trunk_fourth.rst``
+   * - s9b-trunk5
+     - cov_slice
+     - 3ac73b7 (trunk route), 2618742 (strays, repair, last route), 862ffa5 (last strays, ECO, final, sign-off)
+     - trunk trial on run s9b's route with the root nets held at their rule's spacing and the last route's strays routed again alone; ECO, final and GDS from ``trunk.odb``; ``signoff run --only routing,drc,lvs,slack,clocks``
+     - +5.2
+     - 0
+     - +1.7 (FF, func and shift)
+     - 0
+     - 0 router markers, routing, drc and lvs pass; trunk rule 0 segments
+     - 6,692.3
+     - ``021_clock_trunk_fourth.rst``
