@@ -385,8 +385,14 @@ What failed or was not checked
   ``clk`` back on its layers afterwards. The 2 markers were cleared by the
   router and are not listed. Both nets changed only near
   ``clkbuf_0_clk``, so the markers presumably lay there, between shapes
-  that the repair could not judge: two held nets, or a held net and a
-  cell's pin.
+  that the repair could not judge. A scratch search of ``trunk_repaired.odb``
+  found no other net's wire within the rule's spacing of a root net, but
+  both root nets' M2 via pads on the buffer's pins (y = 64.296 to
+  64.314 um) lie 27 nm from the VSS follow rail on M2, where the rule asks
+  for 36 nm. The last route moved ``clk``'s pad 36 nm up, and the last
+  strays session put it back at 27 nm with no marker, so whether the
+  router judges the rule against the rail is not known. signoff's routing
+  does not judge it either.
 - The last strays session routes ``clk`` with every other net held, so
   the router did not judge corner spacing between ``clk``'s new wires and
   the held nets (the faults of run s7-trunk). Only signoff's routing and
