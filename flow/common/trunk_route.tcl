@@ -34,10 +34,36 @@ proc split_trunk_nets {block} {
   return [list $trunk $other]
 }
 
-# Copy a net's wire shapes into special wiring of the same net
+# Return the spacing that a net's non-default rule adds on each layer above M1, in dbu, as a dict by layer
+proc rule_extra_spacing {net} {
+  set rule [$net getNonDefaultRule]
+  set extra {}
+  if {$rule eq "NULL"} {
+    return $extra
+  }
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} continue
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} continue
+    set added [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+    if {$added > 0} {
+      dict set extra [$layer getName] $added
+    }
+  }
+  return $extra
+}
+
+# Add a box to special wiring, grown on each side by the layer's entry in grow (dbu)
+proc add_special_box {swire layer x0 y0 x1 y1 grow} {
+  set margin [expr {[dict exists $grow [$layer getName]] ? [dict get $grow [$layer getName]] : 0}]
+  odb::dbSBox_create $swire $layer [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] \
+    [expr {$y1 + $margin}] NONE
+}
+
+# Copy a net's wire shapes into special wiring of the same net, each metal box grown by its layer's entry in grow
 # The path iterator gives the segments and vias, and the decoder the router's patches, which the
 # iterator leaves out (a patch's offsets count from the point before it).
-proc wire_to_special {net} {
+proc wire_to_special {net {grow {}}} {
   set tech [ord::get_db_tech]
   set wire [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
@@ -51,8 +77,15 @@ proc wire_to_special {net} {
       if {[$shape isVia]} {
         set point [odb::dbWirePathShape_point_get $path_shape]
         odb::dbSBox_create $swire [$shape getTechVia] [$point getX] [$point getY] NONE
+        if {[dict size $grow] == 0} continue
+        foreach box [[$shape getTechVia] getBoxes] {
+          set layer [$box getTechLayer]
+          if {[$layer getType] ne "ROUTING"} continue
+          add_special_box $swire $layer [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+            [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}] $grow
+        }
       } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        add_special_box $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $grow
       }
     }
   }
@@ -74,7 +107,7 @@ proc wire_to_special {net} {
       # The decoder's rectangle has no Tcl binding, so its four offsets are read from the wire's data
       set index [$decoder getJunctionId]
       lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x0 y0 x1 y1
-      odb::dbSBox_create $swire $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] NONE
+      add_special_box $swire $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] $grow
     }
   }
   return $swire
@@ -84,6 +117,9 @@ proc wire_to_special {net} {
 # the net's guides aside. Returns what release_nets needs to undo it.
 # The detailed router routes no special net and leaves special wiring in place, while it checks every new
 # route against that wiring. It deletes a special net's ordinary wire when it writes back, hence the copy.
+# Special wiring carries no non-default rule, so the held shapes of a net with one are grown by the spacing
+# the rule adds. Held at their own size, the root nets let the repair leave 8 markers against the tree's
+# doubled spacing, and the last route rerouted both root nets to clear them.
 proc hold_nets {block nets} {
   set stash {}
   foreach net $nets {
@@ -92,7 +128,11 @@ proc hold_nets {block nets} {
     $copy append [$net getWire]
     $copy detach
     odb::dbNet_destroy $holder
-    wire_to_special $net
+    set grow [rule_extra_spacing $net]
+    if {[dict size $grow] > 0} {
+      puts "hold: [$net getName] grown by [[$net getNonDefaultRule] getName]'s extra spacing, [dict values $grow] dbu on [dict keys $grow]"
+    }
+    wire_to_special $net $grow
     odb::dbWire_destroy [$net getWire]
     set guides {}
     foreach guide [$net getGuides] {
@@ -129,16 +169,61 @@ proc release_nets {stash} {
 }
 
 # Return the boxes around every cell on the trunk nets, grown by margin (dbu), within the die
-proc trunk_pin_windows {block nets margin} {
+# Where two cells' boxes overlap or touch, both are cut back along the wider gap between the cells, leaving a
+# strip (dbu) between them. Open windows that merged let the router run a low segment from one cell to the
+# next that lies within 0.5 um of neither (23 segments in run s7-trunk). A cut stops at the cell's own edge.
+proc trunk_pin_windows {block nets margin strip} {
   set die [$block getDieArea]
-  set windows {}
+  set cells {}
   foreach net $nets {
     foreach iterm [$net getITerms] {
       set box [[$iterm getInst] getBBox]
-      lappend windows [list [expr {max([$box xMin] - $margin, [$die xMin])}] [expr {max([$box yMin] - $margin, [$die yMin])}] \
-        [expr {min([$box xMax] + $margin, [$die xMax])}] [expr {min([$box yMax] + $margin, [$die yMax])}]]
+      dict set cells [[$iterm getInst] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  set boxes [dict values $cells]
+  set windows [lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    list [expr {max($x0 - $margin, [$die xMin])}] [expr {max($y0 - $margin, [$die yMin])}] \
+      [expr {min($x1 + $margin, [$die xMax])}] [expr {min($y1 + $margin, [$die yMax])}]
+  }]
+
+  # Cut the windows of neighbouring cells apart
+  set count [llength $boxes]
+  set cuts 0
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $boxes $i] ax0 ay0 ax1 ay1
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $boxes $j] bx0 by0 bx1 by1
+      set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+      set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+      if {$gap_x > 2 * $margin || $gap_y > 2 * $margin} continue
+      incr cuts
+      if {$gap_y >= $gap_x} {
+        set axis 1
+        if {$ay0 < $by0} {
+          lassign [list $i $j $ay1 $by0] low high low_edge high_edge
+        } else {
+          lassign [list $j $i $by1 $ay0] low high low_edge high_edge
+        }
+      } else {
+        set axis 0
+        if {$ax0 < $bx0} {
+          lassign [list $i $j $ax1 $bx0] low high low_edge high_edge
+        } else {
+          lassign [list $j $i $bx1 $ax0] low high low_edge high_edge
+        }
+      }
+      set middle [expr {($low_edge + $high_edge) / 2}]
+      set low_limit [expr {max($low_edge, $middle - $strip / 2)}]
+      set high_limit [expr {min($high_edge, $middle + $strip / 2)}]
+      set low_window [lindex $windows $low]
+      set high_window [lindex $windows $high]
+      lset windows $low [expr {$axis + 2}] [expr {min([lindex $low_window [expr {$axis + 2}]], $low_limit)}]
+      lset windows $high $axis [expr {max([lindex $high_window $axis], $high_limit)}]
+    }
+  }
+  puts "trunk: [llength $boxes] trunk cells, $cuts pairs of windows cut apart"
   return $windows
 }
 
@@ -213,12 +298,19 @@ proc trunk_marker_count {report} {
   return $count
 }
 
-# Route the trunk nets again on their own layers, with every other routed net held as it is
-# Layers below the trunk are blocked outside windows of margin (dbu) around the trunk's cells. Returns the
-# router's marker count; its last markers are against held nets, which cannot move in this session.
-proc route_trunk_alone {block lower_layers margin report iterations} {
-  lassign [split_trunk_nets $block] trunk_nets other_nets
-  puts "trunk: [llength $trunk_nets] trunk nets, [llength $other_nets] other routed nets held"
+# Route trunk nets again on their own layers, with every other routed net held as it is
+# Layers below the trunk are blocked outside windows of margin (dbu) around the cells of the nets routed,
+# kept a strip (dbu) apart. Returns the router's marker count; its last markers are against held nets, which
+# cannot move in this session.
+proc route_trunk_alone {block trunk_nets lower_layers margin strip report iterations} {
+  set other_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    if {$net ni $trunk_nets} {
+      lappend other_nets $net
+    }
+  }
+  puts "trunk: [llength $trunk_nets] trunk nets to route, [llength $other_nets] other routed nets held"
   set stash [hold_nets $block $other_nets]
 
   # Take the trunk's wires and guides off
@@ -232,7 +324,7 @@ proc route_trunk_alone {block lower_layers margin report iterations} {
   }
 
   # Block the lower layers outside the windows
-  set windows [trunk_pin_windows $block $trunk_nets $margin]
+  set windows [trunk_pin_windows $block $trunk_nets $margin $strip]
   set obstructions [block_below_trunk $block $lower_layers [window_complement $block $windows]]
   puts "trunk: [llength $windows] pin windows, [llength $obstructions] obstructions on $lower_layers"
 
@@ -254,6 +346,47 @@ proc route_trunk_alone {block lower_layers margin report iterations} {
   return $markers
 }
 
+# Return the trunk nets with a wire below the lowest trunk layer that lies farther than margin (dbu) from
+# every cell of its own net, which is the rule report's test of a segment
+proc stray_trunk_nets {block lowest_layer margin} {
+  set lowest_level [[[ord::get_db_tech] findLayer $lowest_layer] getRoutingLevel]
+  set strays {}
+  foreach net [lindex [split_trunk_nets $block] 0] {
+    if {[$net getWire] eq "NULL"} continue
+    set boxes [lmap iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+    }]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set stray 0
+    $paths begin [$net getWire]
+    while {!$stray && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] >= $lowest_level} continue
+        set inside 0
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {[$shape xMin] >= $x0 && [$shape yMin] >= $y0 && [$shape xMax] <= $x1 && [$shape yMax] <= $y1} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          set stray 1
+          break
+        }
+      }
+    }
+    if {$stray} {
+      lappend strays $net
+    }
+  }
+  return $strays
+}
+
 # Repair the markers that the trunk route left, with the trunk held and every other net free to move
 # Every other net keeps its wires and guides, so the router starts from the finished route and reroutes
 # the nets around each marker, but it cannot take the trunk down again. Routing only the nets that the
@@ -268,4 +401,56 @@ proc repair_around_trunk {block report} {
   detailed_route -save_guide_updates -output_drc $report -verbose 1
   release_nets $stash
   return [trunk_marker_count $report]
+}
+
+# Return each trunk net's wire shapes as a sorted list of layer and box, vias included
+proc trunk_wire_shapes {block} {
+  set shapes {}
+  foreach net [lindex [split_trunk_nets $block] 0] {
+    set boxes {}
+    if {[$net getWire] ne "NULL"} {
+      set paths [odb::dbWirePathItr]
+      set path [odb::dbWirePath]
+      set path_shape [odb::dbWirePathShape]
+      $paths begin [$net getWire]
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [odb::dbWirePathShape_shape_get $path_shape]
+          set layer [expr {[$shape isVia] ? [[$shape getTechVia] getName] : [[$shape getTechLayer] getName]}]
+          lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    dict set shapes [$net getName] [lsort $boxes]
+  }
+  return $shapes
+}
+
+# Print the trunk nets whose wires changed between two sets of shapes, with the new shapes on lower layers
+proc report_trunk_changes {before after lower_layers} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set changed 0
+  dict for {name shapes} $after {
+    set old [dict get $before $name]
+    if {$shapes eq $old} continue
+    incr changed
+    set added {}
+    set low {}
+    foreach shape $shapes {
+      if {$shape in $old} continue
+      lappend added $shape
+      if {[lindex $shape 0] in $lower_layers} {
+        lappend low $shape
+      }
+    }
+    puts [format "trunk change: %s, %d shapes before, %d after, %d new, %d new below the trunk" $name \
+      [llength $old] [llength $shapes] [llength $added] [llength $low]]
+    foreach shape $low {
+      lassign $shape layer x0 y0 x1 y1
+      puts [format "  %s (%.3f %.3f) (%.3f %.3f)" $layer [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+        [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+    }
+  }
+  puts "trunk change: $changed trunk nets rerouted"
+  return $changed
 }

@@ -97,7 +97,16 @@ Open items:
   trunk again with every other net held cut the slice's segments to 23,
   but signoff's routing found 14 M3 corner spacing faults against the held
   wiring (run s7-trunk), so no later stage reads it. The record *Clock
-  trunk on its own layers* gives the causes and the next steps.
+  trunk on its own layers* gives the causes. After the release run, the
+  trial stage reached the rule on the slice. On run s9b's route it now
+  keeps the trunk cells' open windows apart, holds the root nets at their
+  rule's doubled spacing, ends with a route of every net as ordinary
+  wiring and routes again alone any trunk net left below M5. It leaves 0
+  segments and 0 markers, and signoff's routing, drc, lvs, slack and clocks
+  pass on its GDS, with hold at FF down to +1.7 ps (runs s9b-trunk and
+  s9b-trunk5, record *Clock trunk, fourth attempt*). No build reads it
+  yet: it adds about 75 minutes at 4 threads to the slice, and the top's
+  trunk stage has not run with these changes.
 - The top's timing models are written by OpenSTA's `write_timing_model`,
   which leaves the slices' own clock latency out of the `clk` insertion.
   The model script rewrites those values from the latency with the slices'
@@ -157,5 +166,5 @@ Other targets:
 | `make bench`, `make unit` | the testbench on the RTL, and the unit benches |
 | `make slice-place`, `make top-place` | each level through placement |
 | `make slice-route`, `make top-route` | each level through detailed routing |
-| `make slice-trunk`, `make top-trunk` | a trial: the clock trunk routed again on its own layers with every other net held, and the markers repaired around it; no later stage reads it |
+| `make slice-trunk`, `make top-trunk` | a trial: the clock trunk routed again on its own layers with every other net held, and the markers repaired around it, with (in the slice) a second route of the nets that stray below the trunk and a last route of every net; no later stage reads it |
 | `make slice-eco` | the timing ECO stage on the routed slice, which `make` runs and which changes nothing when the routed timing is met |
