@@ -175,18 +175,23 @@ $(TOP_BUILD)/stamps/route: top-force
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb $(TOP_BUILD)/stamps/route
 	$(call top_stage,route,$(TOP_ROUTE_LIMIT) env TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),$(TOP_ROUTE_THREADS))
 
-# Trial: the clock trunk routed again on its own layers, with every other net held as the route left it, and
-# the markers then repaired around the held trunk. No later stage reads trunk.odb, as in the slice (run
-# s7-trunk).
+# Trial: the clock trunk routed again on its own layers, with every other net held as the route left it, the
+# nets that strayed below the trunk routed again in their own windows, the markers repaired around the held
+# trunk, a last route with every net ordinary, and the nets that it took below the trunk routed once more
+# alone. No later stage reads trunk.odb, as in the slice.
 top-trunk: $(TOP_BUILD)/trunk.odb
 
 $(TOP_BUILD)/stamps/trunk: top-force
-	$(call top_stamp,trunk,$(TOP_COMMON) $(TOP_FLOW)/trunk.tcl $(TOP_FLOW)/trunk_repair.tcl flow/common/trunk_route.tcl \
+	$(call top_stamp,trunk,$(TOP_COMMON) $(TOP_FLOW)/trunk.tcl $(TOP_FLOW)/trunk_strays.tcl $(TOP_FLOW)/trunk_repair.tcl \
+	  $(TOP_FLOW)/trunk_last_route.tcl $(TOP_FLOW)/trunk_last_strays.tcl flow/common/trunk_route.tcl \
 	  rules/clock_layers.tcl,)
 
 $(TOP_BUILD)/trunk.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/stamps/trunk
 	$(call top_stage,trunk,$(TOP_ROUTE_LIMIT) env)
+	$(call top_stage,trunk_strays,$(TOP_ROUTE_LIMIT) env)
 	$(call top_stage,trunk_repair,$(TOP_ROUTE_LIMIT) env)
+	$(call top_stage,trunk_last_route,$(TOP_ROUTE_LIMIT) env)
+	$(call top_stage,trunk_last_strays,$(TOP_ROUTE_LIMIT) env)
 
 # Fill and the final database, DEF and netlist
 top-final: $(TOP_BUILD)/final.odb

@@ -15,5 +15,5 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # rails' via stacks and wherever it repaired a marker (644 segments in run t7).
 route_trunk_alone $block [lindex [split_trunk_nets $block] 0] {M2 M3 M4 M5} [expr {int(0.45 * $dbu)}] [expr {int(0.1 * $dbu)}] $build/reports/trunk_drc.rpt 6
 
-# Keep the database for the repair session, which routes again the nets that the markers name
+# Keep the database for the strays session
 save_stage trunk_first
