@@ -414,3 +414,139 @@ What failed or was not checked
   ``signoff run`` was not made, and ``TOP_SLICE_MEAN_PS`` was not set from
   its clock mean. The top's trunk stage shares the changed hold and was
   not run.
+
+Top
+---
+
+Run t9-trunk takes run t9's routed top (``route.odb``, 501 trunk segments
+and 315.2 um below M6 on 268 trunk nets) through the top's trial stage
+``make top-trunk`` at 4 threads. The stage now has the slice's five
+sessions, in top scripts of the same names (``flow/savory_cov/trunk*.tcl``)
+that call the procedures of ``flow/common/trunk_route.tcl``. The trunk
+layers are M6 and M7, M2 to M5 are blocked outside the pin windows, and
+the windows and the stray test are the slice's (0.45 um, cut 0.1 um apart,
+0.5 um). The top's tree has no non-default rule (``-apply_ndr none``), so
+no held net is grown. The trial cut the segments from 501 to 18, but the
+last session ended at 1 router marker and failed, so ``trunk.odb`` was not
+written and the final stage and sign-off were not run.
+
+Results
+~~~~~~~
+
+============================ ============= ============= ============= ============= ============= =============
+Figure                       t9 route      ``trunk``     ``strays``    ``repair``    last route    last strays
+============================ ============= ============= ============= ============= ============= =============
+Trunk segments below M6      501, 315.2 um 97, 40.2 um   47, 14.0 um   47, 14.0 um   48, 15.2 um   18, 7.6 um
+Nets routed                  all           268 trunk     58 strays     22,961 free   all           23 strays
+Router markers by iteration  none          316, 143,     126, 35, 27,  49, 49, 49,   3, 3, 3, 0    91, 20, 17,
+                                           119, 35, 27,  21, 20, 20, 3 3, 3, 0                     8, 8, 1, 1
+                                           27, 17
+Markers at the end           0             17 (held)     3 (held)      0             0             1 (held)
+Session time, 4 threads      none          574 s         537 s         636 s         454 s         245 s
+============================ ============= ============= ============= ============= ============= =============
+
+The five sessions took 2,446 s. The rule report (``rules/rule_report.tcl``
+with ``CLOCK_TRUNK_LAYERS=M6-M7``) on each session's database::
+
+   route.odb           clock_trunk  FAIL  501 segments, 315.19 um below M6 on 268 trunk nets
+   trunk_first.odb     clock_trunk  FAIL  97 segments, 40.23 um below M6 on 268 trunk nets,
+                                    first: clk_trunk_w_w_y M3 0.97 um at (197.60 12.49)
+   trunk_strays.odb    clock_trunk  FAIL  47 segments, 14.02 um below M6 on 268 trunk nets,
+                                    first: clk_trunk_w_w_y M3 0.90 um at (197.60 12.56)
+   trunk_repaired.odb  clock_trunk  FAIL  47 segments, 14.02 um below M6 on 268 trunk nets
+   trunk_last.odb      clock_trunk  FAIL  48 segments, 15.16 um below M6 on 268 trunk nets
+   trunk_markers.odb   clock_trunk  FAIL  18 segments, 7.57 um below M6 on 268 trunk nets,
+                                    first: clknet_0_u_readout.g_entry[13].u_entry_gate.gated_clk
+                                    M5 0.22 um at (550.70 6.47)
+
+The first session opened 578 windows (1,629 pairs cut apart) with 13,280
+obstructions. The repair cleared its markers in six iterations and moved
+no trunk net. The last route found 3 markers, which it cleared and does
+not list, and rerouted one trunk net at the place where the first session
+had left a short on it::
+
+   violation type: Short
+     srcs: net:net6933 net:clk_delay_tree_1_9_n4
+     bbox = (604.4290, 11.9040) - (604.5290, 11.9280) on Layer M4
+
+   trunk change: clk_delay_tree_1_9_n4, 22 shapes before, 10 after, 7 new, 4 new below the trunk
+     M4 (603.177 11.904) (604.317 11.928)
+   trunk change: 1 trunk nets rerouted
+
+The last strays session routed 23 nets, rerouted 21 of them and left 12
+stray::
+
+   trunk strays after the last route: 23 nets, clk_trunk_w_w_y clk_trunk_y ...
+   trunk: 1 router markers with the other nets held
+   trunk change: 21 trunk nets rerouted
+   trunk strays after their own route: 12 nets
+   router markers: 1
+
+Its marker is the one that the strays session also ended with, at the
+same place::
+
+   violation type: Metal Spacing
+     srcs: obstruction: obstruction: obstruction: obstruction:
+           net:u_readout.g_entry[4].u_entry_gate.gated_clk
+     bbox = (572.0630, 8.8560) - (572.0760, 8.8740) on Layer M2
+
+It lies between the net's M1 to M2 via pad (x = 572.035 to 572.063 um)
+and the edge of the session's own M2 obstruction, 13 nm away. The
+obstructions are removed before the database is written, and a scratch
+search of ``trunk_markers.odb`` found no other net's M2 within 0.26 um
+along that track, so the marker is most likely not a fault of the wiring.
+The stage still counts it and fails.
+
+Cause
+~~~~~
+
+The strays session left 22 of its 58 nets stray. A scratch search of
+``trunk_strays.odb`` found every one of the 47 shapes left inside the pin
+window of a cell on another trunk net, as the slice's first session left
+its 6, for example::
+
+   clknet_0_u_readout.g_entry[8].u_entry_gate.gated_clk M4 (593.424 7.968)-(593.832 7.992)
+      in the window of clkbuf_2_3_0_u_readout.g_entry[7].u_entry_gate.gated_clk
+   clk_gate_2 M5 (384.432 12.484)-(384.456 12.764)
+      in the window of clkbuf_4_11__f_clk_local_2
+
+In the slice the strays were 5 nets far apart, so their windows did not
+meet. At the top 34 of the 47 shapes lie among the readout's entry gates
+and their trees (x = 545 to 595 um, y = 6 to 10 um) and the other 13
+along the trunk's buffer row (y = 12.2 to 13.6 um). All 58 nets' windows
+are open to each of them in the one route, so most of the M5 jogs (30 of
+the 47 shapes, 0.03 to 0.41 um) and the M2 to M4 runs (up to 1.57 um)
+came back inside a neighbour's window. The last strays session routes its
+nets the same way, and 16 of its 18 segments lie among the entry gates.
+
+Routing the strays in groups whose windows do not meet, one session per
+group, would keep each net out of the others' windows. The detailed router
+reads the design once a session, so each group needs its own session, 4 to
+9 minutes at the top. Markers that name only one net and the session's own
+obstructions could also be left out of the count, once a check shows that
+no other shape stands there. Neither was tried.
+
+What failed or was not checked
+------------------------------
+
+- The trunk rule is not met: 18 segments (7.57 um) on 12 nets after the
+  last session, against 501 (315.2 um) on run t9's route.
+- The last strays session ended at 1 router marker and failed, so the
+  stage wrote ``trunk_markers.odb`` and no ``trunk.odb``. The final stage
+  and ``signoff run --only routing,lvs,slack,clocks`` were therefore not
+  run, and neither timing, clock skew nor lvs is known for the rerouted
+  trunk. drc at the top takes about 50 minutes and would not have been
+  run either.
+- The marker is judged an artifact of the session's obstruction from the
+  geometry around it only. No check that judges the wiring alone (signoff's
+  routing or drc) has run on this database.
+- All five sessions ran by hand, one at a time, with make's command line
+  and 4 threads, because ``make top-trunk`` would first have rebuilt the
+  top from synthesis. The first session ran at commit ``7dcd4ab``, whose
+  ``trunk.tcl`` differs from the committed one only in a comment. The
+  other sessions ran at ``dfd1623``. The stage's stamp was not written.
+- The rule reports and scratch searches ran beside the route sessions,
+  each in its own session with one database.
+- The build folder keeps run t9's ``route.odb`` and ``final.*`` unchanged,
+  and the trial's databases beside them (``trunk_first.odb`` to
+  ``trunk_markers.odb``).

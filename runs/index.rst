@@ -349,3 +349,14 @@ the runs that decided something are beside this table.
      - 0 router markers, drc no class beyond a stock block's, lvs clean
      - 2,443.8 own
      - ``022_release_run.rst``
+   * - t9-trunk
+     - savory_cov
+     - 7dcd4ab (trunk route), dfd1623 (strays, repair, last route, last strays)
+     - trunk trial on run t9's route with the slice's five sessions; the last strays session failed on 1 marker, so no final stage and no sign-off
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1 router marker (against the session's own obstruction); trunk rule 18 segments (7.6 um)
+     - 2,443.8 own (unchanged)
+     - ``021_clock_trunk_fourth.rst``
