@@ -427,8 +427,9 @@ layers are M6 and M7, M2 to M5 are blocked outside the pin windows, and
 the windows and the stray test are the slice's (0.45 um, cut 0.1 um apart,
 0.5 um). The top's tree has no non-default rule (``-apply_ndr none``), so
 no held net is grown. The trial cut the segments from 501 to 18, but the
-last session ended at 1 router marker and failed, so ``trunk.odb`` was not
-written and the final stage and sign-off were not run.
+last session ended at 1 router marker and failed, so the stage wrote
+``trunk_markers.odb`` and no ``trunk.odb``. The final stage and sign-off
+below ran on ``trunk_markers.odb``.
 
 Results
 ~~~~~~~
@@ -526,27 +527,78 @@ reads the design once a session, so each group needs its own session, 4 to
 obstructions could also be left out of the count, once a check shows that
 no other shape stands there. Neither was tried.
 
+Final stage and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since the one marker lies against the session's own obstruction, the
+final stage was run on the failed stage's database. Run t9's
+``route.odb`` and ``final.*`` were copied aside, ``trunk_markers.odb`` was
+copied over ``route.odb``, and the final stage (32 s) and the GDS were run
+with make's command lines. Run t9's files were then put back with their
+dates, and the trial's are ``final_trunk.*``. ``signoff run
+signoff/savory_cov.toml --only routing,lvs,slack,clocks --out
+build/signoff/toptrunk -j 4``::
+
+   PASS  slack        30 of 30 items passed, 283 s
+   PASS  lvs          7 of 7 items passed, 440 s
+   FAIL  routing      5 of 7 items passed, 763 s
+           fail rules/Corner_Spacing/M3: 2 ...: _00608_ and clknet_1_1__leaf_clk_gate_3 at 472.779 12.558 um,
+                clknet_0_u_readout.g_entry[13].u_entry_gate.gated_clk and net7367 at 545.463 6.221 um
+           fail rules/Corner_Spacing/M4: 1 ...: clknet_0_u_readout.g_entry[9].u_entry_gate.gated_clk and
+                net9555 at 551.075 8.436 um
+   PASS  clocks       16 of 16 items passed, 803 s
+   figures: wire_length_um=2.4959e+05 period_ns=1 setup_slack_ns=0.013352 hold_slack_ns=0.01819
+
+Each of the three corner spacing faults lies within 0.07 um of a shape
+that the last strays session added to its trunk net, for example
+``clknet_0_u_readout.g_entry[13]``'s new ``M3 (545.472 6.246) (545.490
+6.405)`` beside the fault at (545.463, 6.221). That session routes its nets with every other net held as special
+wiring, which is where the router does not judge corner spacing (run
+s7-trunk). The slice's last strays session rerouted ``clk`` alone and met
+none. No fault lies at the marker near (572.06, 8.86), which supports the
+reading that it was against the obstruction only.
+
+=========================== ========================= =========================
+Figure (signoff)            t9                        t9-trunk
+=========================== ========================= =========================
+Trunk segments below M6     501, 315.2 um             18, 7.6 um
+Setup at SS                 +9.8 ps                   +13.4 ps
+Hold at FF                  +14.7 ps                  +18.2 ps
+Clock slew at TT            43.4 ps                   43.4 ps
+routing                     pass                      fail, 3 corner spacing
+=========================== ========================= =========================
+
+The worst setup is ``dma_ready`` into ``u_readout.fill[2]`` and the
+worst hold ``dma_ready`` into ``u_readout.dma_data[11]`` at FF. The
+register clock skew at the ``clk`` port is 17.0 ps at SS against 50 ps.
+The t9 figures are those of *Third full pass*.
+
 What failed or was not checked
 ------------------------------
 
 - The trunk rule is not met: 18 segments (7.57 um) on 12 nets after the
   last session, against 501 (315.2 um) on run t9's route.
-- The last strays session ended at 1 router marker and failed, so the
-  stage wrote ``trunk_markers.odb`` and no ``trunk.odb``. The final stage
-  and ``signoff run --only routing,lvs,slack,clocks`` were therefore not
-  run, and neither timing, clock skew nor lvs is known for the rerouted
-  trunk. drc at the top takes about 50 minutes and would not have been
-  run either.
-- The marker is judged an artifact of the session's obstruction from the
-  geometry around it only. No check that judges the wiring alone (signoff's
-  routing or drc) has run on this database.
+- The stage failed on 1 router marker, which lies against the session's
+  own obstruction, so it wrote no ``trunk.odb``. The final stage and
+  sign-off ran on ``trunk_markers.odb`` instead.
+- signoff's routing fails on 3 corner spacing faults that the last strays
+  session made against held nets. A last session that routes strays with
+  other nets held cannot be judged by the router alone at the top.
+- drc was not run, since it takes about 50 minutes at the top.
+- The slice GDS merged into the top's GDS and read by signoff is the one
+  in the build folder, run s9b-trunk5's, while the slice's LEF and Liberty
+  views are run s9b's, which run t9 used. Only the slice's inner wiring
+  differs between the two.
 - All five sessions ran by hand, one at a time, with make's command line
-  and 4 threads, because ``make top-trunk`` would first have rebuilt the
-  top from synthesis. The first session ran at commit ``7dcd4ab``, whose
+  and 4 threads, because ``make -n top-trunk`` listed every stage from
+  synthesis on. The first session ran at commit ``7dcd4ab``, whose
   ``trunk.tcl`` differs from the committed one only in a comment. The
-  other sessions ran at ``dfd1623``. The stage's stamp was not written.
+  other sessions ran at ``dfd1623``, and the final stage, GDS and sign-off
+  at ``e7eec4a``, whose flow files are those of ``dfd1623``. The stage's
+  stamp was not written.
 - The rule reports and scratch searches ran beside the route sessions,
-  each in its own session with one database.
-- The build folder keeps run t9's ``route.odb`` and ``final.*`` unchanged,
-  and the trial's databases beside them (``trunk_first.odb`` to
-  ``trunk_markers.odb``).
+  each in its own session with one database. The report on
+  ``trunk_first.odb`` was started with 4 threads beside the 4-thread
+  strays session.
+- The flat timing through both levels, ``TOP_SLICE_MEAN_PS`` and the
+  own checks were not run on the trial's database.

@@ -351,12 +351,12 @@ the runs that decided something are beside this table.
      - ``022_release_run.rst``
    * - t9-trunk
      - savory_cov
-     - 7dcd4ab (trunk route), dfd1623 (strays, repair, last route, last strays)
-     - trunk trial on run t9's route with the slice's five sessions; the last strays session failed on 1 marker, so no final stage and no sign-off
-     - not timed
-     - not timed
-     - not timed
+     - 7dcd4ab (trunk route), dfd1623 (strays, repair, last route, last strays), e7eec4a (final, sign-off)
+     - trunk trial on run t9's route with the slice's five sessions, failed on 1 marker against its own obstruction; final and GDS from ``trunk_markers.odb``; ``signoff run --only routing,lvs,slack,clocks``
+     - +13.4
      - 0
-     - 1 router marker (against the session's own obstruction); trunk rule 18 segments (7.6 um)
+     - +18.2 (FF, func and shift)
+     - 0
+     - routing fails on 3 corner spacing faults, lvs clean, drc not run; trunk rule 18 segments (7.6 um)
      - 2,443.8 own (unchanged)
      - ``021_clock_trunk_fourth.rst``
