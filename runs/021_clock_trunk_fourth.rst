@@ -414,3 +414,191 @@ What failed or was not checked
   ``signoff run`` was not made, and ``TOP_SLICE_MEAN_PS`` was not set from
   its clock mean. The top's trunk stage shares the changed hold and was
   not run.
+
+Top
+---
+
+Run t9-trunk takes run t9's routed top (``route.odb``, 501 trunk segments
+and 315.2 um below M6 on 268 trunk nets) through the top's trial stage
+``make top-trunk`` at 4 threads. The stage now has the slice's five
+sessions, in top scripts of the same names (``flow/savory_cov/trunk*.tcl``)
+that call the procedures of ``flow/common/trunk_route.tcl``. The trunk
+layers are M6 and M7, M2 to M5 are blocked outside the pin windows, and
+the windows and the stray test are the slice's (0.45 um, cut 0.1 um apart,
+0.5 um). The top's tree has no non-default rule (``-apply_ndr none``), so
+no held net is grown. The trial cut the segments from 501 to 18, but the
+last session ended at 1 router marker and failed, so the stage wrote
+``trunk_markers.odb`` and no ``trunk.odb``. The final stage and sign-off
+below ran on ``trunk_markers.odb``.
+
+Results
+~~~~~~~
+
+============================ ============= ============= ============= ============= ============= =============
+Figure                       t9 route      ``trunk``     ``strays``    ``repair``    last route    last strays
+============================ ============= ============= ============= ============= ============= =============
+Trunk segments below M6      501, 315.2 um 97, 40.2 um   47, 14.0 um   47, 14.0 um   48, 15.2 um   18, 7.6 um
+Nets routed                  all           268 trunk     58 strays     22,961 free   all           23 strays
+Router markers by iteration  none          316, 143,     126, 35, 27,  49, 49, 49,   3, 3, 3, 0    91, 20, 17,
+                                           119, 35, 27,  21, 20, 20, 3 3, 3, 0                     8, 8, 1, 1
+                                           27, 17
+Markers at the end           0             17 (held)     3 (held)      0             0             1 (held)
+Session time, 4 threads      none          574 s         537 s         636 s         454 s         245 s
+============================ ============= ============= ============= ============= ============= =============
+
+The five sessions took 2,446 s. The rule report (``rules/rule_report.tcl``
+with ``CLOCK_TRUNK_LAYERS=M6-M7``) on each session's database::
+
+   route.odb           clock_trunk  FAIL  501 segments, 315.19 um below M6 on 268 trunk nets
+   trunk_first.odb     clock_trunk  FAIL  97 segments, 40.23 um below M6 on 268 trunk nets,
+                                    first: clk_trunk_w_w_y M3 0.97 um at (197.60 12.49)
+   trunk_strays.odb    clock_trunk  FAIL  47 segments, 14.02 um below M6 on 268 trunk nets,
+                                    first: clk_trunk_w_w_y M3 0.90 um at (197.60 12.56)
+   trunk_repaired.odb  clock_trunk  FAIL  47 segments, 14.02 um below M6 on 268 trunk nets
+   trunk_last.odb      clock_trunk  FAIL  48 segments, 15.16 um below M6 on 268 trunk nets
+   trunk_markers.odb   clock_trunk  FAIL  18 segments, 7.57 um below M6 on 268 trunk nets,
+                                    first: clknet_0_u_readout.g_entry[13].u_entry_gate.gated_clk
+                                    M5 0.22 um at (550.70 6.47)
+
+The first session opened 578 windows (1,629 pairs cut apart) with 13,280
+obstructions. The repair cleared its markers in six iterations and moved
+no trunk net. The last route found 3 markers, which it cleared and does
+not list, and rerouted one trunk net at the place where the first session
+had left a short on it::
+
+   violation type: Short
+     srcs: net:net6933 net:clk_delay_tree_1_9_n4
+     bbox = (604.4290, 11.9040) - (604.5290, 11.9280) on Layer M4
+
+   trunk change: clk_delay_tree_1_9_n4, 22 shapes before, 10 after, 7 new, 4 new below the trunk
+     M4 (603.177 11.904) (604.317 11.928)
+   trunk change: 1 trunk nets rerouted
+
+The last strays session routed 23 nets, rerouted 21 of them and left 12
+stray::
+
+   trunk strays after the last route: 23 nets, clk_trunk_w_w_y clk_trunk_y ...
+   trunk: 1 router markers with the other nets held
+   trunk change: 21 trunk nets rerouted
+   trunk strays after their own route: 12 nets
+   router markers: 1
+
+Its marker is the one that the strays session also ended with, at the
+same place::
+
+   violation type: Metal Spacing
+     srcs: obstruction: obstruction: obstruction: obstruction:
+           net:u_readout.g_entry[4].u_entry_gate.gated_clk
+     bbox = (572.0630, 8.8560) - (572.0760, 8.8740) on Layer M2
+
+It lies between the net's M1 to M2 via pad (x = 572.035 to 572.063 um)
+and the edge of the session's own M2 obstruction, 13 nm away. The
+obstructions are removed before the database is written, and a scratch
+search of ``trunk_markers.odb`` found no other net's M2 within 0.26 um
+along that track, so the marker is most likely not a fault of the wiring.
+The stage still counts it and fails.
+
+Cause
+~~~~~
+
+The strays session left 22 of its 58 nets stray. A scratch search of
+``trunk_strays.odb`` found every one of the 47 shapes left inside the pin
+window of a cell on another trunk net, as the slice's first session left
+its 6, for example::
+
+   clknet_0_u_readout.g_entry[8].u_entry_gate.gated_clk M4 (593.424 7.968)-(593.832 7.992)
+      in the window of clkbuf_2_3_0_u_readout.g_entry[7].u_entry_gate.gated_clk
+   clk_gate_2 M5 (384.432 12.484)-(384.456 12.764)
+      in the window of clkbuf_4_11__f_clk_local_2
+
+In the slice the strays were 5 nets far apart, so their windows did not
+meet. At the top 34 of the 47 shapes lie among the readout's entry gates
+and their trees (x = 545 to 595 um, y = 6 to 10 um) and the other 13
+along the trunk's buffer row (y = 12.2 to 13.6 um). All 58 nets' windows
+are open to each of them in the one route, so most of the M5 jogs (30 of
+the 47 shapes, 0.03 to 0.41 um) and the M2 to M4 runs (up to 1.57 um)
+came back inside a neighbour's window. The last strays session routes its
+nets the same way, and 16 of its 18 segments lie among the entry gates.
+
+Routing the strays in groups whose windows do not meet, one session per
+group, would keep each net out of the others' windows. The detailed router
+reads the design once a session, so each group needs its own session, 4 to
+9 minutes at the top. Markers that name only one net and the session's own
+obstructions could also be left out of the count, once a check shows that
+no other shape stands there. Neither was tried.
+
+Final stage and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since the one marker lies against the session's own obstruction, the
+final stage was run on the failed stage's database. Run t9's
+``route.odb`` and ``final.*`` were copied aside, ``trunk_markers.odb`` was
+copied over ``route.odb``, and the final stage (32 s) and the GDS were run
+with make's command lines. Run t9's files were then put back with their
+dates, and the trial's are ``final_trunk.*``. ``signoff run
+signoff/savory_cov.toml --only routing,lvs,slack,clocks --out
+build/signoff/toptrunk -j 4``::
+
+   PASS  slack        30 of 30 items passed, 283 s
+   PASS  lvs          7 of 7 items passed, 440 s
+   FAIL  routing      5 of 7 items passed, 763 s
+           fail rules/Corner_Spacing/M3: 2 ...: _00608_ and clknet_1_1__leaf_clk_gate_3 at 472.779 12.558 um,
+                clknet_0_u_readout.g_entry[13].u_entry_gate.gated_clk and net7367 at 545.463 6.221 um
+           fail rules/Corner_Spacing/M4: 1 ...: clknet_0_u_readout.g_entry[9].u_entry_gate.gated_clk and
+                net9555 at 551.075 8.436 um
+   PASS  clocks       16 of 16 items passed, 803 s
+   figures: wire_length_um=2.4959e+05 period_ns=1 setup_slack_ns=0.013352 hold_slack_ns=0.01819
+
+Each of the three corner spacing faults lies within 0.07 um of a shape
+that the last strays session added to its trunk net, for example
+``clknet_0_u_readout.g_entry[13]``'s new ``M3 (545.472 6.246) (545.490
+6.405)`` beside the fault at (545.463, 6.221). That session routes its nets with every other net held as special
+wiring, which is where the router does not judge corner spacing (run
+s7-trunk). The slice's last strays session rerouted ``clk`` alone and met
+none. No fault lies at the marker near (572.06, 8.86), which supports the
+reading that it was against the obstruction only.
+
+=========================== ========================= =========================
+Figure (signoff)            t9                        t9-trunk
+=========================== ========================= =========================
+Trunk segments below M6     501, 315.2 um             18, 7.6 um
+Setup at SS                 +9.8 ps                   +13.4 ps
+Hold at FF                  +14.7 ps                  +18.2 ps
+Clock slew at TT            43.4 ps                   43.4 ps
+routing                     pass                      fail, 3 corner spacing
+=========================== ========================= =========================
+
+The worst setup is ``dma_ready`` into ``u_readout.fill[2]`` and the
+worst hold ``dma_ready`` into ``u_readout.dma_data[11]`` at FF. The
+register clock skew at the ``clk`` port is 17.0 ps at SS against 50 ps.
+The t9 figures are those of *Third full pass*.
+
+What failed or was not checked
+------------------------------
+
+- The trunk rule is not met: 18 segments (7.57 um) on 12 nets after the
+  last session, against 501 (315.2 um) on run t9's route.
+- The stage failed on 1 router marker, which lies against the session's
+  own obstruction, so it wrote no ``trunk.odb``. The final stage and
+  sign-off ran on ``trunk_markers.odb`` instead.
+- signoff's routing fails on 3 corner spacing faults that the last strays
+  session made against held nets. A last session that routes strays with
+  other nets held cannot be judged by the router alone at the top.
+- drc was not run, since it takes about 50 minutes at the top.
+- The slice GDS merged into the top's GDS and read by signoff is the one
+  in the build folder, run s9b-trunk5's, while the slice's LEF and Liberty
+  views are run s9b's, which run t9 used. Only the slice's inner wiring
+  differs between the two.
+- All five sessions ran by hand, one at a time, with make's command line
+  and 4 threads, because ``make -n top-trunk`` listed every stage from
+  synthesis on. The first session ran at commit ``7dcd4ab``, whose
+  ``trunk.tcl`` differs from the committed one only in a comment. The
+  other sessions ran at ``dfd1623``, and the final stage, GDS and sign-off
+  at ``e7eec4a``, whose flow files are those of ``dfd1623``. The stage's
+  stamp was not written.
+- The rule reports and scratch searches ran beside the route sessions,
+  each in its own session with one database. The report on
+  ``trunk_first.odb`` was started with 4 threads beside the 4-thread
+  strays session.
+- The flat timing through both levels, ``TOP_SLICE_MEAN_PS`` and the
+  own checks were not run on the trial's database.
