@@ -192,6 +192,7 @@ module savory_cov_tb;
   // Drain bounds, per slice
   longint write_done [SLICES] = '{default: -100};
   longint packer_floor [SLICES] = '{default: -100};
+  longint write_floor [SLICES] = '{default: -100};
   longint drain_fall_cycle = -1;
   bit drain_late_reported = 1'b0;
 
@@ -388,7 +389,10 @@ module savory_cov_tb;
   // A fitting beat behind fitting beats is written by edge t + 11, and a beat
   // behind a held beat is later by that beat's extra cycles. No beat can be
   // written before its last group has left the packer, at t + 5 at the earliest.
-  function automatic void track_counted(int s, longint c, int extra, int packer_cycles);
+  // The bank stage is the pipeline's last, so no event is written before
+  // edge t + 11 either, and the last event of a held beat leaves the packer
+  // its extra packer cycles after its first.
+  function automatic void track_counted(int s, longint c, int extra, int packer_cycles, bit has_events);
     longint earliest;
     earliest = c + WRITE_BOUND_CYCLES;
     if (write_done[s] + 1 > earliest) earliest = write_done[s] + 1;
@@ -396,12 +400,18 @@ module savory_cov_tb;
     earliest = c + PACKER_EXIT_CYCLES;
     if (packer_floor[s] + 1 > earliest) earliest = packer_floor[s] + 1;
     packer_floor[s] = earliest + packer_cycles;
+    if (has_events) begin
+      earliest = c + WRITE_BOUND_CYCLES;
+      if (write_floor[s] + 1 > earliest) earliest = write_floor[s] + 1;
+      write_floor[s] = earliest + packer_cycles;
+    end
   endfunction
 
   function automatic void clear_tracking();
     for (int s = 0; s < SLICES; s++) begin
       write_done[s] = -100;
       packer_floor[s] = -100;
+      write_floor[s] = -100;
     end
     drain_late_reported = 1'b0;
   endfunction
@@ -423,6 +433,7 @@ module savory_cov_tb;
     if (model.start_cycle + CLEAR_CYCLES > floor_cycle) floor_cycle = model.start_cycle + CLEAR_CYCLES;
     for (int s = 0; s < SLICES; s++) begin
       if (packer_floor[s] > floor_cycle) floor_cycle = packer_floor[s];
+      if (write_floor[s] > floor_cycle) floor_cycle = write_floor[s];
     end
     return floor_cycle;
   endfunction
@@ -557,6 +568,7 @@ module savory_cov_tb;
     bit stop_pin;
     bit start_accepted;
     bit counted;
+    bit has_events;
     int extra;
     int packer_cycles;
     real now;
@@ -637,12 +649,14 @@ module savory_cov_tb;
         counted = model.window_at(c - COUNT_LATENCY);
         extra = 0;
         packer_cycles = 0;
+        has_events = 1'b0;
         if (counted) begin
           extra = model.extra_cycles(s, offer_half[s], offer_data[s]);
           packer_cycles = model.packer_extra(s, offer_half[s], offer_data[s]);
+          has_events = model.events(s, offer_half[s], offer_data[s]) != '0;
         end
         void'(model.accept_beat(s, offer_half[s], offer_data[s], c));
-        if (counted) track_counted(s, c, extra, packer_cycles);
+        if (counted) track_counted(s, c, extra, packer_cycles, has_events);
         if (measure_holds) hold_extra[s] += extra;
         accepted_total[s]++;
         if (measure_window) accepted_window_beats++;
@@ -1890,13 +1904,23 @@ module savory_cov_tb;
           push_recipe(sl, BEAT_RUN, 0, 1, 8 * sl + 200, 1);
         end
       end
-      default: begin
+      2: begin
         // Width events on one bank and then a one-event beat
         set_all_background(BEAT_IDLE);
         for (int sl = 0; sl < SLICES; sl++) begin
           push_recipe(sl, BEAT_BANK, s + last_offset - 1, 0, sl, WIDTH);
           push_recipe(sl, BEAT_RUN, 0, 1, 8 * sl + 200 + ((sl + 1) % 8), 1);
         end
+      end
+      3: begin
+        // One one-event beat on each slice, alone in the pipeline
+        set_all_background(BEAT_IDLE);
+        for (int sl = 0; sl < SLICES; sl++) push_recipe(sl, BEAT_RUN, s + last_offset, sl % 2, 8 * sl + 3, 1);
+      end
+      default: begin
+        // One beat with an event on every line of a half, alone in the pipeline
+        set_all_background(BEAT_IDLE);
+        for (int sl = 0; sl < SLICES; sl++) push_recipe(sl, BEAT_ALL, s + last_offset, sl % 2);
       end
     endcase
     wait_until_cycle(s - 1);
@@ -1925,6 +1949,23 @@ module savory_cov_tb;
     latency_case("17-event beat then one-event beat", COUNT_LATENCY - 1, 1);
     latency_case("17-event beat then one-event beat, early", 0, 1);
     latency_case("bank conflict then one-event beat", COUNT_LATENCY - 1, 2);
+
+    // Lone beats up to the last counted cycle, with nothing ahead of them in the slices
+    for (int offset = COUNT_LATENCY - 3; offset <= COUNT_LATENCY; offset++) begin
+      latency_case($sformatf("lone one-event beat at stop %0d", offset), offset, 3);
+    end
+
+    // Start again as soon as run_active falls behind a lone 512-event beat
+    // The counts of the stopped run must be final by then, so the new run's clear leaves every word at zero.
+    latency_case("lone 512-event beat at the last counted cycle", COUNT_LATENCY, 4);
+    set_all_background(BEAT_IDLE);
+    start_run(s0);
+    note($sformatf("start %0d cycles after run_active fell", s0 - drain_fall_cycle));
+    wait_until_cycle(s0 + CLEAR_CYCLES + 20);
+    stop_run(s);
+    wait_stopped();
+    readout(READOUT_WORDS, 100, "readout of the run started as run_active fell");
+    set_all_background(BEAT_FIT);
 
     // Start and stop in one cycle: the start is taken and the stop ignored
     start_request = 1'b1;
