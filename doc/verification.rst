@@ -43,7 +43,10 @@ Run             What it checks
                 and an access in the first cycle after it.
 ``reset_both``  Both resets together at their minimum lengths from six states.
 ``latency``     Fitting beats up to the last counted cycle, a 17-event beat followed by a
-                one-event beat, and ``run_active``'s fall against both of its bounds.
+                one-event beat, a lone one-event beat in each of the last four counted
+                cycles, two lone 512-event beats in the last two with a start in the cycle
+                after ``run_active`` falls, and ``run_active``'s fall against both of its
+                bounds.
 ``long``        One line of every bank counted past 2,048, the cycles a slice refuses
                 beats against the extra cycles of its holds, and a hold that lasts past
                 the window's end with flagged beats parked behind it.
@@ -51,7 +54,19 @@ Run             What it checks
 
 The counters' write latency is not visible at the ports. The bench checks
 it through ``run_active``, whose fall bound adds the status path to the
-latency of the last counted beat. Saturation needs 2^32 increments, which
+latency of the last counted beat. The fall also has a floor. No event is
+written before the bank stage's last cycle, 11 cycles after its beat is
+accepted, and the last event of a held beat leaves the packer one cycle
+later for each of its extra packer cycles. ``run_active`` must therefore
+stay high until the last counted beat with an event has reached that
+cycle. A lone beat in the last counted cycles tests the floor, because no
+earlier beat in dispatch or the banks then keeps the slice from reporting
+empty while the beat is still in the packer or the event queue. The start
+that follows the two 512-event beats checks the same rule by its counts.
+The counters must be final when ``run_active`` falls, so the new run's
+clear leaves every word at zero. Two beats are needed because the clear
+drops the events that reach a bank during its 128 cycles, and only events
+of a second beat outlast it. Saturation needs 2^32 increments, which
 no simulation reaches. The model implements it, and the counter bank's
 unit bench checks it with the macro's words preloaded near 2^32 - 1.
 
@@ -91,8 +106,29 @@ Sign-off runs the bench on the RTL (``bench``), measures coverage
 tested where it stands, through the top-level bench, with all eleven runs.
 At the top the bench caught 28 of 30 mutants and 18 of 20 in control logic,
 and covered 99.7% of lines and 99.6% of branches. In the slice it covered
-100% of lines and branches and caught 27 of 30 mutants and 20 of 20 in
-control logic (run s4). These mutants survived at the top:
+100% of lines and branches (run s4), and it caught 28 of 30 mutants and
+20 of 20 in control logic. These mutants survived in the slice:
+
+====================================== =========================================================
+Mutant                                 Why no test catches it
+====================================== =========================================================
+carry prefix term of counter A over    changes a count only at about 2^26 increments on one
+bits 23 to 25 stuck at 0 in bank 0     line, several minutes of simulation against the 40 s
+                                       budget of all runs
+carry prefix term of counter A over    changes a count only at about 2^27 increments on one
+bits 27 to 29 inverted in bank 0       line
+====================================== =========================================================
+
+``pack_busy | queue_busy`` stuck at 0 in the slice's empty report survived
+until the latency run had lone beats in the last counted cycles. Before
+that every stop had earlier beats in dispatch or the banks, which kept the
+slice from reporting empty until the packer and queue were empty too. With
+the mutant, ``run_active`` falls 9 cycles after a lone one-event beat in
+the last counted cycle instead of 16. After the two 512-event beats it
+falls 177 cycles early, and 1,792 events of the stopped run land after the
+new run's clear and are counted in it.
+
+These mutants survived at the top:
 
 ====================================== =========================================================
 Mutant                                 Why no test catches it

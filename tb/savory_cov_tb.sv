@@ -1918,9 +1918,13 @@ module savory_cov_tb;
         for (int sl = 0; sl < SLICES; sl++) push_recipe(sl, BEAT_RUN, s + last_offset, sl % 2, 8 * sl + 3, 1);
       end
       default: begin
-        // One beat with an event on every line of a half, alone in the pipeline
+        // Two beats with an event on every line of a half, alone in the pipeline
+        // Their events outlast the 128 cycles of a clear that starts as run_active falls too early.
         set_all_background(BEAT_IDLE);
-        for (int sl = 0; sl < SLICES; sl++) push_recipe(sl, BEAT_ALL, s + last_offset, sl % 2);
+        for (int sl = 0; sl < SLICES; sl++) begin
+          push_recipe(sl, BEAT_ALL, s + last_offset - 1, 0);
+          push_recipe(sl, BEAT_ALL, 0, 1);
+        end
       end
     endcase
     wait_until_cycle(s - 1);
@@ -1955,9 +1959,9 @@ module savory_cov_tb;
       latency_case($sformatf("lone one-event beat at stop %0d", offset), offset, 3);
     end
 
-    // Start again as soon as run_active falls behind a lone 512-event beat
+    // Start again as soon as run_active falls behind two lone 512-event beats
     // The counts of the stopped run must be final by then, so the new run's clear leaves every word at zero.
-    latency_case("lone 512-event beat at the last counted cycle", COUNT_LATENCY, 4);
+    latency_case("two lone 512-event beats at the last counted cycles", COUNT_LATENCY, 4);
     set_all_background(BEAT_IDLE);
     start_run(s0);
     note($sformatf("start %0d cycles after run_active fell", s0 - drain_fall_cycle));

@@ -70,7 +70,7 @@ Liberty views.
 | Latency | 11 cycles for a fitting beat | every counter write at the eleventh edge | `test=latency`, unit bench `write_latency` |
 | Testbench on RTL and netlists | every run passes | 11 of 11 on the RTL; gate-level 22 of 22 at each level | signoff `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | slice 100% of lines and branches; top 99.7% of lines, 99.6% of branches | signoff `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | signoff `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | slice 28 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | signoff `mutants` |
 | Equivalence and RTL match | proved | pass at both levels, with scan held off | signoff `equiv`, `rtl` |
 | Crossings | every crossing listed | pass at both levels | signoff `crossings` |
 | Four-state reset | no unknown control output | pass | `make reset-xcheck` |
