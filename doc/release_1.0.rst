@@ -87,11 +87,12 @@ Known limits
   file that OpenSTA writes, because its model leaves the slices' own
   clock latency out. The script stops with an error if a value is not
   found.
-- The bench catches 28 of 30 mutants at the top and 27 of 30 in the
-  slice, above the specification's 85%. *Savory-COV verification* lists
-  each survivor. For one in the slice (the packer's and queue's busy terms
-  held off in ``events_busy``) no reason has been established and no
-  better test written yet.
+- In the release run the bench caught 28 of 30 mutants at the top and 27
+  of 30 in the slice, above the specification's 85%. One of the slice's
+  survivors (the packer's and queue's busy terms held off in the slice's
+  empty report) is caught since the release by a stronger check and lone
+  beats in the latency run; the design is unchanged. *Savory-COV
+  verification* lists every survivor with its reason.
 - LVS traces the GDS's metal and vias to the cells' pins, since the kit has
   no LVS deck, and no device is extracted.
 - The DRC deck runs on a sample of windows (36 of the slice's 169, 324 of
