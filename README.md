@@ -105,8 +105,12 @@ Open items:
   segments and 0 markers, and signoff's routing, drc, lvs, slack and clocks
   pass on its GDS, with hold at FF down to +1.7 ps (runs s9b-trunk and
   s9b-trunk5, record *Clock trunk, fourth attempt*). No build reads it
-  yet: it adds about 75 minutes at 4 threads to the slice, and the top's
-  trunk stage has not run with these changes.
+  yet, since it adds about 75 minutes at 4 threads to the slice. The same
+  five sessions at the top cut run t9's 501 segments to 18 (7.6 um) but
+  end on one router marker against the stage's own obstruction, and
+  signoff's routing finds 3 corner spacing faults that the last session
+  made against held nets (run t9-trunk). At the top, 58 stray nets are
+  routed together, and each jogs down inside a neighbour's open window.
 - The top's timing models are written by OpenSTA's `write_timing_model`,
   which leaves the slices' own clock latency out of the `clk` insertion.
   The model script rewrites those values from the latency with the slices'
