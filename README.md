@@ -21,7 +21,10 @@ outline, the four-state reset and the checks of the hand-off views pass as
 well. One own check is not met: the rule report finds clock trunk
 segments below their layers at both levels. It stays listed in
 `signoff/pending` with its attempts, and the release note *Savory-COV
-release 1.0* lists it with the other known limits.
+release 1.0* lists it with the other known limits. Commits after
+`3c5d44a` add records and documents, the trunk trial's later attempts
+(a stage that no build reads) and a stronger check in the testbench's
+latency run, and change neither the RTL nor any stage of the build.
 
 The RTL of both levels was frozen at commit `69bdcde`. At freeze the slice
 core is 120.74 x 120.96 um (die 125.06 x 125.28 um) at 53% starting
