@@ -34,12 +34,13 @@ endef
 
 # Run one OpenROAD stage and keep its log, with the stage's wall time at its end
 # The log takes the standard output, which is written line by line, so a long stage can be followed.
-# $(1) stage name, $(2) further settings, $(3) threads (default SLICE_THREADS), $(4) a time-out command
+# $(1) stage name, $(2) further settings, $(3) threads (default SLICE_THREADS), $(4) a time-out command,
+# $(5) the script if not the stage's own
 define slice_stage
 	@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
 	start=$$(date +%s); \
 	$(SLICE_ENV) $(2) $(4) openroad -no_init -no_splash -exit -threads $(or $(3),$(SLICE_THREADS)) \
-	  $(SLICE_FLOW)/$(1).tcl > $(SLICE_BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	  $(or $(5),$(SLICE_FLOW)/$(1).tcl) > $(SLICE_BUILD)/logs/$(1).log 2>&1; status=$$?; \
 	echo "stage $(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(SLICE_BUILD)/logs/$(1).log; \
 	exit $$status
 endef
@@ -151,21 +152,21 @@ $(SLICE_BUILD)/stamps/route: slice-force
 $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/grt.odb $(SLICE_BUILD)/stamps/route
 	$(call slice_stage,route,,$(SLICE_ROUTE_THREADS),$(SLICE_ROUTE_LIMIT))
 
-# Trial: the clock trunk routed again on its own layers, with every other net held as the route left it, the
+# Clock trunk: the trunk routed again on its own layers, with every other net held as the route left it, the
 # nets that strayed below the trunk routed again in their own windows, the markers repaired around the held
 # trunk, a last route with every net ordinary, and the nets that it took below the trunk routed once more
-# alone. No later stage reads trunk.odb.
+# alone (flow/common/trunk_session.tcl). The ECO reads trunk.odb.
+SLICE_TRUNK_SESSION := flow/common/trunk_session.tcl
+
 $(SLICE_BUILD)/stamps/trunk: slice-force
-	$(call slice_stamp,trunk,$(SLICE_COMMON) $(SLICE_FLOW)/trunk.tcl $(SLICE_FLOW)/trunk_strays.tcl \
-	  $(SLICE_FLOW)/trunk_repair.tcl $(SLICE_FLOW)/trunk_last_route.tcl $(SLICE_FLOW)/trunk_last_strays.tcl \
-	  flow/common/trunk_route.tcl rules/clock_layers.tcl,)
+	$(call slice_stamp,trunk,$(SLICE_COMMON) $(SLICE_TRUNK_SESSION) flow/common/trunk_route.tcl rules/clock_layers.tcl,)
 
 $(SLICE_BUILD)/trunk.odb: $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/stamps/trunk
-	$(call slice_stage,trunk,,,$(SLICE_ROUTE_LIMIT))
-	$(call slice_stage,trunk_strays,,,$(SLICE_ROUTE_LIMIT))
-	$(call slice_stage,trunk_repair,,,$(SLICE_ROUTE_LIMIT))
-	$(call slice_stage,trunk_last_route,,,$(SLICE_ROUTE_LIMIT))
-	$(call slice_stage,trunk_last_strays,,,$(SLICE_ROUTE_LIMIT))
+	$(call slice_stage,trunk,TRUNK_SESSION=first,,$(SLICE_ROUTE_LIMIT),$(SLICE_TRUNK_SESSION))
+	$(call slice_stage,trunk_strays,TRUNK_SESSION=strays,,$(SLICE_ROUTE_LIMIT),$(SLICE_TRUNK_SESSION))
+	$(call slice_stage,trunk_repair,TRUNK_SESSION=repair,,$(SLICE_ROUTE_LIMIT),$(SLICE_TRUNK_SESSION))
+	$(call slice_stage,trunk_last_route,TRUNK_SESSION=last_route,,$(SLICE_ROUTE_LIMIT),$(SLICE_TRUNK_SESSION))
+	$(call slice_stage,trunk_last_strays,TRUNK_SESSION=last_strays,,$(SLICE_ROUTE_LIMIT),$(SLICE_TRUNK_SESSION))
 
 # Timing ECO on the routed slice, with the same time-out
 SLICE_FINAL_SOURCE ?= eco
@@ -173,10 +174,10 @@ SLICE_FINAL_SOURCE ?= eco
 $(SLICE_BUILD)/stamps/eco: slice-force
 	$(call slice_stamp,eco,$(SLICE_COMMON) $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_parasitics.tcl $(SLICE_FLOW)/wire_rc.tcl rules/cell_padding.tcl rules/clock_layers.tcl,)
 
-$(SLICE_BUILD)/route.spef: $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/stamps/eco
+$(SLICE_BUILD)/trunk.spef: $(SLICE_BUILD)/trunk.odb $(SLICE_BUILD)/stamps/eco
 	$(call slice_stage,eco_parasitics)
 
-$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/route.spef $(SLICE_BUILD)/stamps/eco
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/trunk.odb $(SLICE_BUILD)/trunk.spef $(SLICE_BUILD)/stamps/eco
 	$(call slice_stage,eco,$(SLICE_TWO_CORNERS),$(SLICE_ROUTE_THREADS),$(SLICE_ROUTE_LIMIT))
 
 $(SLICE_BUILD)/stamps/final: slice-force

@@ -39,12 +39,13 @@ define top_stamp
 endef
 
 # Run one OpenROAD stage and keep its log
-# $(1) stage name, $(2) more environment, $(3) thread count if not the default
+# $(1) stage name, $(2) more environment, $(3) thread count if not the default, $(4) the script if not the
+# stage's own
 define top_stage
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	start=$$(date +%s); \
 	$(2) $(TOP_ENV) openroad -no_init -no_splash -exit -threads $(or $(3),$(TOP_THREADS)) \
-	  $(TOP_FLOW)/$(1).tcl -log $(TOP_BUILD)/logs/$(1).log > $(TOP_BUILD)/logs/$(1).out 2>&1; status=$$?; \
+	  $(or $(4),$(TOP_FLOW)/$(1).tcl) -log $(TOP_BUILD)/logs/$(1).log > $(TOP_BUILD)/logs/$(1).out 2>&1; status=$$?; \
 	echo "stage $(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(TOP_BUILD)/logs/$(1).out; \
 	[ $$status -eq 0 ] || { tail -3 $(TOP_BUILD)/logs/$(1).out; exit 1; }
 endef
@@ -175,23 +176,20 @@ $(TOP_BUILD)/stamps/route: top-force
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb $(TOP_BUILD)/stamps/route
 	$(call top_stage,route,$(TOP_ROUTE_LIMIT) env TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),$(TOP_ROUTE_THREADS))
 
-# Trial: the clock trunk routed again on its own layers, with every other net held as the route left it, the
-# nets that strayed below the trunk routed again in their own windows, the markers repaired around the held
-# trunk, a last route with every net ordinary, and the nets that it took below the trunk routed once more
-# alone. No later stage reads trunk.odb, as in the slice.
+# Trial: the slice's clock trunk stage (flow/common/trunk_session.tcl) on the top's trunk layers. No later
+# stage reads trunk.odb yet: its last session ends on a router marker (run t9-trunk).
 top-trunk: $(TOP_BUILD)/trunk.odb
+TOP_TRUNK_SESSION := flow/common/trunk_session.tcl
 
 $(TOP_BUILD)/stamps/trunk: top-force
-	$(call top_stamp,trunk,$(TOP_COMMON) $(TOP_FLOW)/trunk.tcl $(TOP_FLOW)/trunk_strays.tcl $(TOP_FLOW)/trunk_repair.tcl \
-	  $(TOP_FLOW)/trunk_last_route.tcl $(TOP_FLOW)/trunk_last_strays.tcl flow/common/trunk_route.tcl \
-	  rules/clock_layers.tcl,)
+	$(call top_stamp,trunk,$(TOP_COMMON) $(TOP_TRUNK_SESSION) flow/common/trunk_route.tcl rules/clock_layers.tcl,)
 
 $(TOP_BUILD)/trunk.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/stamps/trunk
-	$(call top_stage,trunk,$(TOP_ROUTE_LIMIT) env)
-	$(call top_stage,trunk_strays,$(TOP_ROUTE_LIMIT) env)
-	$(call top_stage,trunk_repair,$(TOP_ROUTE_LIMIT) env)
-	$(call top_stage,trunk_last_route,$(TOP_ROUTE_LIMIT) env)
-	$(call top_stage,trunk_last_strays,$(TOP_ROUTE_LIMIT) env)
+	$(call top_stage,trunk,$(TOP_ROUTE_LIMIT) env TRUNK_SESSION=first,,$(TOP_TRUNK_SESSION))
+	$(call top_stage,trunk_strays,$(TOP_ROUTE_LIMIT) env TRUNK_SESSION=strays,,$(TOP_TRUNK_SESSION))
+	$(call top_stage,trunk_repair,$(TOP_ROUTE_LIMIT) env TRUNK_SESSION=repair,,$(TOP_TRUNK_SESSION))
+	$(call top_stage,trunk_last_route,$(TOP_ROUTE_LIMIT) env TRUNK_SESSION=last_route,,$(TOP_TRUNK_SESSION))
+	$(call top_stage,trunk_last_strays,$(TOP_ROUTE_LIMIT) env TRUNK_SESSION=last_strays,,$(TOP_TRUNK_SESSION))
 
 # Fill and the final database, DEF and netlist
 top-final: $(TOP_BUILD)/final.odb

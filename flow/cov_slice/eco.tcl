@@ -2,7 +2,7 @@
 
 source flow/common/stage.tcl
 set ::clock_tree_built 1
-open_stage route
+open_stage trunk
 source flow/cov_slice/wire_rc.tcl
 source rules/cell_padding.tcl
 set_routing_layers -signal M2-M6
@@ -13,8 +13,8 @@ set block [ord::get_db_block]
 # The kit has one set of extraction rules, so both corners read the same parasitics. Nets that the
 # repair makes or changes fall back to the placement estimate.
 estimate_parasitics -placement
-read_spef -corner slow $build/route.spef
-read_spef -corner fast $build/route.spef
+read_spef -corner slow $build/trunk.spef
+read_spef -corner fast $build/trunk.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

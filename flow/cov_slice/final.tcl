@@ -1,6 +1,6 @@
 # cov_slice fill and final database
 
-# The routed database is route.odb, or eco.odb once an ECO round has run (SLICE_FINAL_SOURCE)
+# The routed database is trunk.odb, or eco.odb once the ECO stage has run (SLICE_FINAL_SOURCE)
 source flow/common/stage.tcl
 set ::clock_tree_built 1
 open_stage $::env(SLICE_FINAL_SOURCE)
