@@ -172,13 +172,15 @@ $(SLICE_BUILD)/trunk.odb: $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/stamps/trunk
 SLICE_FINAL_SOURCE ?= eco
 
 $(SLICE_BUILD)/stamps/eco: slice-force
-	$(call slice_stamp,eco,$(SLICE_COMMON) $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_parasitics.tcl $(SLICE_FLOW)/wire_rc.tcl rules/cell_padding.tcl rules/clock_layers.tcl,)
+	$(call slice_stamp,eco,$(SLICE_COMMON) $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_parasitics.tcl flow/common/net_names.tcl \
+	  $(SLICE_FLOW)/wire_rc.tcl rules/cell_padding.tcl rules/clock_layers.tcl $(SLICE_TRUNK_SESSION) flow/common/trunk_route.tcl,)
 
 $(SLICE_BUILD)/trunk.spef: $(SLICE_BUILD)/trunk.odb $(SLICE_BUILD)/stamps/eco
 	$(call slice_stage,eco_parasitics)
 
 $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/trunk.odb $(SLICE_BUILD)/trunk.spef $(SLICE_BUILD)/stamps/eco
 	$(call slice_stage,eco,$(SLICE_TWO_CORNERS),$(SLICE_ROUTE_THREADS),$(SLICE_ROUTE_LIMIT))
+	$(call slice_stage,eco_strays,TRUNK_SESSION=eco_strays,,$(SLICE_ROUTE_LIMIT),$(SLICE_TRUNK_SESSION))
 
 $(SLICE_BUILD)/stamps/final: slice-force
 	$(call slice_stamp,final,$(SLICE_COMMON) $(SLICE_FLOW)/final.tcl flow/common/net_names.tcl,$(SLICE_FINAL_SOURCE))

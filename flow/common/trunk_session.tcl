@@ -8,6 +8,7 @@
 #   repair       trunk_strays -> trunk_repaired  the router's markers, repaired around the held trunk
 #   last_route   trunk_repaired -> trunk_last    every net ordinary, so that corner spacing is judged
 #   last_strays  trunk_last -> trunk          the nets that the last route took below the trunk, alone
+#   eco_strays   eco -> eco                   the same after the slice's ECO, whose route can move a trunk net
 # A session that ends with router markers saves trunk_markers.odb and fails.
 # The level is the slice when SLICE_BUILD is set and the top when TOP_BUILD is set.
 
@@ -32,7 +33,8 @@ for {set level_index 2} {$level_index < $trunk_low} {incr level_index} {
 set changed_layers [linsert $lower_layers 0 M1]
 
 set session $::env(TRUNK_SESSION)
-set sources {first route strays trunk_first repair trunk_strays last_route trunk_repaired last_strays trunk_last}
+set sources {first route strays trunk_first repair trunk_strays last_route trunk_repaired last_strays trunk_last
+  eco_strays eco}
 if {![dict exists $sources $session]} {
   error "unknown trunk session '$session'"
 }
@@ -114,5 +116,11 @@ switch $session {
     # track to the root buffer's input then lands below the trunk (run s9b-trunk).
     fail_on_markers [route_strays $build/reports/trunk_last_strays_drc.rpt]
     save_stage trunk
+  }
+  eco_strays {
+    # The ECO's route repairs its markers around new and resized cells and rerouted clk near the root
+    # buffer, below M5 (run s11).
+    fail_on_markers [route_strays $build/reports/eco_strays_drc.rpt]
+    save_stage eco
   }
 }

@@ -3,6 +3,8 @@
 source flow/common/stage.tcl
 set ::clock_tree_built 1
 open_stage trunk
+source flow/common/net_names.tcl
+rename_nets_like_instances [ord::get_db_block]
 source flow/cov_slice/wire_rc.tcl
 source rules/cell_padding.tcl
 set_routing_layers -signal M2-M6
