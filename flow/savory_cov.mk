@@ -176,20 +176,45 @@ $(TOP_BUILD)/stamps/route: top-force
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb $(TOP_BUILD)/stamps/route
 	$(call top_stage,route,$(TOP_ROUTE_LIMIT) env TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),$(TOP_ROUTE_THREADS))
 
-# Trial: the slice's clock trunk stage (flow/common/trunk_session.tcl) on the top's trunk layers. No later
-# stage reads trunk.odb yet: its last session ends on a router marker (run t9-trunk).
+# Trial: the slice's clock trunk stage (flow/common/trunk_session.tcl) on the top's trunk layers, with the strays
+# routed in groups, one session a group, and a sixth session that repairs the other nets around the trunk. No
+# later stage reads trunk.odb yet.
 top-trunk: $(TOP_BUILD)/trunk.odb
 TOP_TRUNK_SESSION := flow/common/trunk_session.tcl
+TOP_TRUNK_ROUNDS := 20
+
+# Run a trunk session in rounds until no stray trunk net is left, each round a session with a log of its own
+# $(1) stage name, $(2) session, $(3) fail when strays are left after the last round
+define top_trunk_rounds
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	round=1; while :; do \
+	  rm -f $(TOP_BUILD)/reports/$(1)_left.txt; start=$$(date +%s); \
+	  $(TOP_ROUTE_LIMIT) env TRUNK_SESSION=$(2) TRUNK_STRAY_GROUPS=1 TRUNK_ROUND=$$round $(TOP_ENV) \
+	    openroad -no_init -no_splash -exit -threads $(TOP_THREADS) $(TOP_TRUNK_SESSION) \
+	    -log $(TOP_BUILD)/logs/$(1)_$$round.log > $(TOP_BUILD)/logs/$(1)_$$round.out 2>&1; status=$$?; \
+	  echo "stage $(1) round $$round: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(TOP_BUILD)/logs/$(1)_$$round.out; \
+	  [ $$status -eq 0 ] || { tail -3 $(TOP_BUILD)/logs/$(1)_$$round.out; exit 1; }; \
+	  left=$$(cat $(TOP_BUILD)/reports/$(1)_left.txt) || exit 1; \
+	  echo "stage $(1) round $$round: $$left stray trunk nets left"; \
+	  [ $$left -eq 0 ] && break; \
+	  if [ $$round -ge $(TOP_TRUNK_ROUNDS) ]; then \
+	    echo "stage $(1): $$left stray trunk nets left after $$round rounds"; \
+	    [ "$(3)" != fail ] || exit 1; break; \
+	  fi; \
+	  round=$$((round + 1)); \
+	done
+endef
 
 $(TOP_BUILD)/stamps/trunk: top-force
-	$(call top_stamp,trunk,$(TOP_COMMON) $(TOP_TRUNK_SESSION) flow/common/trunk_route.tcl rules/clock_layers.tcl,)
+	$(call top_stamp,trunk,$(TOP_COMMON) $(TOP_TRUNK_SESSION) flow/common/trunk_route.tcl rules/clock_layers.tcl,$(TOP_TRUNK_ROUNDS))
 
 $(TOP_BUILD)/trunk.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/stamps/trunk
 	$(call top_stage,trunk,$(TOP_ROUTE_LIMIT) env TRUNK_SESSION=first,,$(TOP_TRUNK_SESSION))
-	$(call top_stage,trunk_strays,$(TOP_ROUTE_LIMIT) env TRUNK_SESSION=strays,,$(TOP_TRUNK_SESSION))
+	$(call top_trunk_rounds,trunk_strays,strays,)
 	$(call top_stage,trunk_repair,$(TOP_ROUTE_LIMIT) env TRUNK_SESSION=repair,,$(TOP_TRUNK_SESSION))
 	$(call top_stage,trunk_last_route,$(TOP_ROUTE_LIMIT) env TRUNK_SESSION=last_route,,$(TOP_TRUNK_SESSION))
-	$(call top_stage,trunk_last_strays,$(TOP_ROUTE_LIMIT) env TRUNK_SESSION=last_strays,,$(TOP_TRUNK_SESSION))
+	$(call top_trunk_rounds,trunk_last_strays,last_strays,fail)
+	$(call top_stage,trunk_corner,$(TOP_ROUTE_LIMIT) env TRUNK_SESSION=corner TRUNK_STRAY_GROUPS=1,,$(TOP_TRUNK_SESSION))
 
 # Fill and the final database, DEF and netlist
 top-final: $(TOP_BUILD)/final.odb

@@ -120,7 +120,8 @@ proc wire_to_special {net {grow {}}} {
 # Special wiring carries no non-default rule, so the held shapes of a net with one are grown by the spacing
 # the rule adds. Held at their own size, the root nets let the repair leave 8 markers against the tree's
 # doubled spacing, and the last route rerouted both root nets to clear them.
-proc hold_nets {block nets} {
+# A net named in grown has its boxes grown further by that entry's dict of dbu by layer.
+proc hold_nets {block nets {grown {}}} {
   set stash {}
   foreach net $nets {
     set holder [odb::dbNet_create $block "[$net getName]__held"]
@@ -131,6 +132,12 @@ proc hold_nets {block nets} {
     set grow [rule_extra_spacing $net]
     if {[dict size $grow] > 0} {
       puts "hold: [$net getName] grown by [[$net getNonDefaultRule] getName]'s extra spacing, [dict values $grow] dbu on [dict keys $grow]"
+    }
+    if {[dict exists $grown [$net getName]]} {
+      dict for {layer extra} [dict get $grown [$net getName]] {
+        dict set grow $layer [expr {([dict exists $grow $layer] ? [dict get $grow $layer] : 0) + $extra}]
+      }
+      puts "hold: [$net getName] grown by [dict values $grow] dbu on [dict keys $grow]"
     }
     wire_to_special $net $grow
     odb::dbWire_destroy [$net getWire]
@@ -392,10 +399,10 @@ proc stray_trunk_nets {block lowest_layer margin} {
 # the nets around each marker, but it cannot take the trunk down again. Routing only the nets that the
 # markers named, with the rest held, left 16 markers in the crowded area of run s7. The detailed router
 # reads the design once a session, so this needs a session of its own. Returns the router's marker count.
-proc repair_around_trunk {block report} {
+proc repair_around_trunk {block report {grown {}}} {
   lassign [split_trunk_nets $block] trunk_nets other_nets
   puts "trunk repair: [llength $trunk_nets] trunk nets held, [llength $other_nets] other nets free"
-  set stash [hold_nets $block $trunk_nets]
+  set stash [hold_nets $block $trunk_nets $grown]
   clear_pin_access $block
   file delete -force $report
   detailed_route -save_guide_updates -output_drc $report -verbose 1
@@ -453,4 +460,291 @@ proc report_trunk_changes {before after lower_layers} {
   }
   puts "trunk change: $changed trunk nets rerouted"
   return $changed
+}
+
+# Split stray trunk nets into groups that can be routed in one session each
+# A net's routing area is the box around its cells and ports grown by reach (dbu), and its windows are its
+# cells grown by margin. Two nets conflict when either one's area meets a window of the other, since a net
+# routed with a neighbour's window open can jog down inside it. Nets are placed greedily, the most
+# conflicted first, into the first group with none of their conflicts.
+proc stray_groups {block nets margin reach} {
+  set areas {}
+  set windows {}
+  foreach net $nets {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    dict set areas $net [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+    dict set windows $net [lmap iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] \
+        [expr {[$box yMax] + $margin}]
+    }]
+  }
+
+  # Find the conflicting pairs
+  set conflicts [dict create]
+  foreach net $nets {
+    dict set conflicts $net {}
+  }
+  foreach net $nets {
+    lassign [dict get $areas $net] ax0 ay0 ax1 ay1
+    foreach other $nets {
+      if {$other eq $net} continue
+      foreach window [dict get $windows $other] {
+        lassign $window wx0 wy0 wx1 wy1
+        if {$wx0 < $ax1 && $wx1 > $ax0 && $wy0 < $ay1 && $wy1 > $ay0} {
+          dict lappend conflicts $net $other
+          dict lappend conflicts $other $net
+          break
+        }
+      }
+    }
+  }
+
+  # Place each net in the first group without a conflict
+  set order [lsort -integer -decreasing -index 1 [lmap net $nets {
+    list $net [llength [lsort -unique [dict get $conflicts $net]]]
+  }]]
+  set groups {}
+  foreach entry $order {
+    set net [lindex $entry 0]
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set group [lindex $groups $index]
+      set free 1
+      foreach other [dict get $conflicts $net] {
+        if {$other in $group} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        lset groups $index [linsert $group end $net]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $net]
+    }
+  }
+  return $groups
+}
+
+# Return every metal box of a wire as layer name and box, with its vias' metal and the router's patches
+proc wire_metal_boxes {wire} {
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        foreach box [[$shape getTechVia] getBoxes] {
+          set layer [$box getTechLayer]
+          if {[$layer getType] ne "ROUTING"} continue
+          lappend boxes [list [$layer getName] [expr {[$point getX] + [$box xMin]}] \
+            [expr {[$point getY] + [$box yMin]}] [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
+        }
+      } else {
+        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer NULL
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+        || $opcode == $odb::dbWireDecoder_SHORT} {
+      set layer [$decoder getLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+      set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      set index [$decoder getJunctionId]
+      lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x0 y0 x1 y1
+      lappend boxes [list [$layer getName] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+    }
+  }
+  return $boxes
+}
+
+# Return the markers of a detailed router's report, each as type, sources, layer and box (dbu)
+proc read_router_markers {report} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set stream [open $report]
+  set markers {}
+  set type ""
+  set sources ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*violation type:\s*(.*\S)} $line -> type]} {
+      set sources ""
+    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> \
+                 x0 y0 x1 y1 layer]} {
+      lappend markers [list $type [regexp -all -inline {\S+} $sources] $layer \
+        [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+    }
+  }
+  close $stream
+  return $markers
+}
+
+# Return a master's box placed in the design by the cell's bounding box and orientation, or "" for an orientation
+# other than R0, MX, MY and R180
+proc place_master_box {inst box} {
+  set cell [$inst getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  switch [$inst getOrient] {
+    R0 {}
+    MX {lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1}
+    MY {lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1}
+    R180 {
+      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+    }
+    default {return ""}
+  }
+  return [list [expr {[$cell xMin] + $x0}] [expr {[$cell yMin] + $y0}] [expr {[$cell xMin] + $x1}] [expr {[$cell yMin] + $y1}]]
+}
+
+# Return a description of the first shape near a box on a layer that is not the named net's own wiring, or ""
+# when there is none. Wires, special wiring, ports and the session's leftover obstructions are searched shape by
+# shape, and so are the pins and obstructions of the cells there.
+proc foreign_shape_near {block layer_name box net_name reach} {
+  lassign $box bx0 by0 bx1 by1
+  set x0 [expr {$bx0 - $reach}]
+  set y0 [expr {$by0 - $reach}]
+  set x1 [expr {$bx1 + $reach}]
+  set y1 [expr {$by1 + $reach}]
+  set meets {{sx0 sy0 sx1 sy1} {upvar x0 x0 y0 y0 x1 x1 y1 y1; expr {$sx0 <= $x1 && $sx1 >= $x0 && $sy0 <= $y1 && $sy1 >= $y0}}}
+
+  # Wires and special wiring of other nets
+  foreach net [$block getNets] {
+    if {[$net getName] eq $net_name} continue
+    if {[$net getWire] ne "NULL"} {
+      foreach shape [wire_metal_boxes [$net getWire]] {
+        lassign $shape layer sx0 sy0 sx1 sy1
+        if {$layer eq $layer_name && [apply $meets $sx0 $sy0 $sx1 $sy1]} {
+          return "net [$net getName] wire ($sx0 $sy0) ($sx1 $sy1)"
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          lassign [$sbox getViaXY] vx vy
+          foreach box [$via getBoxes] {
+            if {[[$box getTechLayer] getName] ne $layer_name} continue
+            if {[apply $meets [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] [expr {$vx + [$box xMax]}] \
+                   [expr {$vy + [$box yMax]}]]} {
+              return "net [$net getName] special via at ($vx $vy)"
+            }
+          }
+        } elseif {[[$sbox getTechLayer] getName] eq $layer_name
+                  && [apply $meets [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]} {
+          return "net [$net getName] special wire ([$sbox xMin] [$sbox yMin]) ([$sbox xMax] [$sbox yMax])"
+        }
+      }
+    }
+  }
+
+  # Ports and obstructions
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $layer_name && [apply $meets [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+          return "port [$bterm getName]"
+        }
+      }
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer_name
+        && [apply $meets [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      return "obstruction ([$box xMin] [$box yMin]) ([$box xMax] [$box yMax])"
+    }
+  }
+
+  # Pins and obstructions of cells, placed by the cell's orientation
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![apply $meets [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
+    set master [$inst getMaster]
+    set shapes [lmap obstruction [$master getObstructions] {list obstruction $obstruction}]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          lappend shapes [list "pin [$mterm getName]" $geometry]
+        }
+      }
+    }
+    foreach shape $shapes {
+      lassign $shape kind geometry
+      if {[$geometry getTechLayer] eq "NULL" || [[$geometry getTechLayer] getName] ne $layer_name} continue
+      set placed [place_master_box $inst $geometry]
+      if {$placed eq "" || [apply $meets {*}$placed]} {
+        return "cell [$inst getName] $kind"
+      }
+    }
+  }
+  return ""
+}
+
+# Return the number of a router report's markers that can be a wiring fault
+# Call it once the session's obstructions are gone. A marker between the session's own obstructions and one net
+# (an M2 via pad cut 13 nm from a window's edge in run t9-trunk) is left out only when no other shape stands
+# within the layer's spacing of it.
+proc counted_markers {block report} {
+  set tech [ord::get_db_tech]
+  set counted 0
+  foreach marker [read_router_markers $report] {
+    lassign $marker type sources layer box
+    set nets [lsearch -all -inline -glob $sources net:*]
+    set others [lsearch -all -inline -not -regexp $sources {^(net|obstruction):}]
+    if {[llength $nets] != 1 || [llength $others] > 0 || [llength $nets] == [llength $sources]} {
+      incr counted
+      continue
+    }
+    set net_name [string range [lindex $nets 0] 4 end]
+    set layer_object [$tech findLayer $layer]
+    set reach [expr {$layer_object eq "NULL" ? 0 : [$layer_object getSpacing]}]
+    set found [foreign_shape_near $block $layer $box $net_name $reach]
+    if {$found eq ""} {
+      puts "trunk marker not counted: $type on $layer at ($box) between the session's obstructions and $net_name, no other shape within $reach"
+    } else {
+      puts "trunk marker counted: $type on $layer at ($box), $found"
+      incr counted
+    }
+  }
+  return $counted
 }

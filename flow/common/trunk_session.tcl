@@ -10,6 +10,11 @@
 #   last_strays  trunk_last -> trunk          the nets that the last route took below the trunk, alone
 # A session that ends with router markers saves trunk_markers.odb and fails.
 # The level is the slice when SLICE_BUILD is set and the top when TOP_BUILD is set.
+#
+# With TRUNK_STRAY_GROUPS set (the top), the strays and last strays sessions run in rounds numbered by
+# TRUNK_ROUND, each round routing one group of strays and reading the previous round's database, and the last
+# strays rounds write trunk_last_strays, which a sixth session reads:
+#   corner       trunk_last_strays -> trunk   the other nets repaired around the trunk, grown at its new wires
 
 if {[info exists ::env(TOP_BUILD)]} {
   source flow/savory_cov/stage.tcl
@@ -33,6 +38,15 @@ set changed_layers [linsert $lower_layers 0 M1]
 
 set session $::env(TRUNK_SESSION)
 set sources {first route strays trunk_first repair trunk_strays last_route trunk_repaired last_strays trunk_last}
+set grouped [expr {[info exists ::env(TRUNK_STRAY_GROUPS)] && $::env(TRUNK_STRAY_GROUPS)}]
+set round [expr {[info exists ::env(TRUNK_ROUND)] ? $::env(TRUNK_ROUND) : 1}]
+if {$grouped} {
+  dict set sources corner trunk_last_strays
+  if {$round > 1} {
+    dict set sources strays trunk_strays
+    dict set sources last_strays trunk_last_strays
+  }
+}
 if {![dict exists $sources $session]} {
   error "unknown trunk session '$session'"
 }
@@ -52,17 +66,51 @@ set window_gap [expr {int(0.1 * $dbu)}]
 set stray_margin [expr {int(0.5 * $dbu)}]
 
 # Route the stray trunk nets alone, with only their own windows open, and return the router's markers
+# Grouped, only the first group is routed, the strays left are written for make's loop, and the names of the
+# rerouted nets are added to a list for the corner session.
 proc route_strays {report} {
-  global block lower_layers window window_gap trunk_lowest stray_margin changed_layers
+  global block lower_layers window window_gap trunk_lowest stray_margin changed_layers grouped round session build dbu
   set strays [stray_trunk_nets $block $trunk_lowest $stray_margin]
   puts "trunk strays: [llength $strays] nets, [join [lmap net $strays {$net getName}]]"
-  if {[llength $strays] == 0} {
-    return 0
+  set routed $strays
+  if {$grouped} {
+    # A net's area is its cells' and ports' box grown by 0.5 um; with reach 1 um the groups of run t9-trunk's
+    # 58 strays were 16, not 14
+    set groups [stray_groups $block $strays $window [expr {int(0.5 * $dbu)}]]
+    puts "trunk strays round $round: [llength $groups] groups, sizes [lmap group $groups {llength $group}]"
+    set routed [lindex $groups 0]
+    puts "trunk strays round $round: routing [join [lmap net $routed {$net getName}]]"
+    set names_file $build/reports/trunk_${session}_nets.txt
+    if {$round == 1} {
+      close [open $names_file w]
+    }
   }
-  set before [trunk_wire_shapes $block]
-  set markers [route_trunk_alone $block $strays $lower_layers $window $window_gap $report 6]
-  report_trunk_changes $before [trunk_wire_shapes $block] $changed_layers
-  puts "trunk strays after their own route: [llength [stray_trunk_nets $block $trunk_lowest $stray_margin]] nets"
+  set markers 0
+  if {[llength $routed] > 0} {
+    set before [trunk_wire_shapes $block]
+    set markers [route_trunk_alone $block $routed $lower_layers $window $window_gap $report 6]
+    set after [trunk_wire_shapes $block]
+    report_trunk_changes $before $after $changed_layers
+    if {$markers > 0} {
+      set markers [counted_markers $block $report]
+    }
+    if {$grouped} {
+      set stream [open $names_file a]
+      dict for {name shapes} $after {
+        if {$shapes ne [dict get $before $name]} {
+          puts $stream $name
+        }
+      }
+      close $stream
+    }
+  }
+  set left [stray_trunk_nets $block $trunk_lowest $stray_margin]
+  puts "trunk strays after their own route: [llength $left] nets"
+  if {$grouped} {
+    set stream [open $build/reports/trunk_${session}_left.txt w]
+    puts $stream [llength $left]
+    close $stream
+  }
   return $markers
 }
 
@@ -113,6 +161,29 @@ switch $session {
     # The last route reroutes the root nets wherever a marker touches them, and clk's shift from the port's
     # track to the root buffer's input then lands below the trunk (run s9b-trunk).
     fail_on_markers [route_strays $build/reports/trunk_last_strays_drc.rpt]
+    save_stage [expr {$grouped ? "trunk_last_strays" : "trunk"}]
+  }
+  corner {
+    # The router judges no corner spacing against special wiring, so the last strays rounds can leave a new
+    # trunk wire too close to the corner of a held net (3 faults in signoff's routing in run t9-trunk). Here
+    # the trunk is held and every other net is free. The nets that those rounds rerouted are grown below the
+    # trunk by the LEF's convex corner spacing less the layer's spacing, so that a free wire kept at the
+    # spacing from a grown box also clears the corner rule. M6 and M7 are not grown, since that would close
+    # the tracks beside every trunk wire.
+    set stream [open $build/reports/trunk_last_strays_nets.txt]
+    set rerouted [lsort -unique [split [string trim [read $stream]]]]
+    close $stream
+    set corner_grow [dict create M2 [expr {int(0.002 * $dbu)}] M3 [expr {int(0.002 * $dbu)}] \
+      M4 [expr {int(0.016 * $dbu)}] M5 [expr {int(0.016 * $dbu)}]]
+    set grown {}
+    foreach name $rerouted {
+      dict set grown $name [dict filter $corner_grow key {*}$lower_layers]
+    }
+    puts "trunk corner: [llength $rerouted] nets rerouted by the last strays rounds, grown on $lower_layers"
+    set markers [repair_around_trunk $block $build/reports/trunk_corner_drc.rpt $grown]
+    puts "router markers around the held trunk: $markers"
+    fail_on_markers $markers
+    puts "trunk strays at the end: [llength [stray_trunk_nets $block $trunk_lowest $stray_margin]] nets"
     save_stage trunk
   }
 }
