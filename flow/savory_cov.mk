@@ -184,10 +184,12 @@ TOP_TRUNK_SESSION := flow/common/trunk_session.tcl
 TOP_TRUNK_ROUNDS := 20
 
 # Run a trunk session in rounds until no stray trunk net is left, each round a session with a log of its own
+# The loop also stops at the bound and after a round that left as many strays as the one before, since the
+# next round would route the same group again.
 # $(1) stage name, $(2) session, $(3) fail when strays are left after the last round
 define top_trunk_rounds
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	round=1; while :; do \
+	round=1; previous=-1; while :; do \
 	  rm -f $(TOP_BUILD)/reports/$(1)_left.txt; start=$$(date +%s); \
 	  $(TOP_ROUTE_LIMIT) env TRUNK_SESSION=$(2) TRUNK_STRAY_GROUPS=1 TRUNK_ROUND=$$round $(TOP_ENV) \
 	    openroad -no_init -no_splash -exit -threads $(TOP_THREADS) $(TOP_TRUNK_SESSION) \
@@ -197,11 +199,11 @@ define top_trunk_rounds
 	  left=$$(cat $(TOP_BUILD)/reports/$(1)_left.txt) || exit 1; \
 	  echo "stage $(1) round $$round: $$left stray trunk nets left"; \
 	  [ $$left -eq 0 ] && break; \
-	  if [ $$round -ge $(TOP_TRUNK_ROUNDS) ]; then \
+	  if [ $$round -ge $(TOP_TRUNK_ROUNDS) ] || [ $$left -eq $$previous ]; then \
 	    echo "stage $(1): $$left stray trunk nets left after $$round rounds"; \
 	    [ "$(3)" != fail ] || exit 1; break; \
 	  fi; \
-	  round=$$((round + 1)); \
+	  previous=$$left; round=$$((round + 1)); \
 	done
 endef
 

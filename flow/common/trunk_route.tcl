@@ -179,16 +179,24 @@ proc release_nets {stash} {
 # Where two cells' boxes overlap or touch, both are cut back along the wider gap between the cells, leaving a
 # strip (dbu) between them. Open windows that merged let the router run a low segment from one cell to the
 # next that lies within 0.5 um of neither (23 segments in run s7-trunk). A cut stops at the cell's own edge.
-proc trunk_pin_windows {block nets margin strip} {
+# With a pin clearance (dbu) given, two cells closer than the strip are cut apart by a whole strip that may
+# reach into both cells, as long as it stays that clearance from every pin of the nets routed: an ICG and the
+# buffer abutting it on one net were joined by a 1.57 um M2 wire across the touching windows, which lies
+# within 0.5 um of neither cell.
+proc trunk_pin_windows {block nets margin strip {pin_clearance -1}} {
   set die [$block getDieArea]
   set cells {}
+  set pins {}
   foreach net $nets {
     foreach iterm [$net getITerms] {
       set box [[$iterm getInst] getBBox]
       dict set cells [[$iterm getInst] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set pin [$iterm getBBox]
+      dict lappend pins [[$iterm getInst] getName] [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
     }
   }
   set boxes [dict values $cells]
+  set cell_pins [lmap name [dict keys $cells] {dict get $pins $name}]
   set windows [lmap box $boxes {
     lassign $box x0 y0 x1 y1
     list [expr {max($x0 - $margin, [$die xMin])}] [expr {max($y0 - $margin, [$die yMin])}] \
@@ -198,6 +206,7 @@ proc trunk_pin_windows {block nets margin strip} {
   # Cut the windows of neighbouring cells apart
   set count [llength $boxes]
   set cuts 0
+  set into_cells 0
   for {set i 0} {$i < $count} {incr i} {
     lassign [lindex $boxes $i] ax0 ay0 ax1 ay1
     for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
@@ -224,13 +233,35 @@ proc trunk_pin_windows {block nets margin strip} {
       set middle [expr {($low_edge + $high_edge) / 2}]
       set low_limit [expr {max($low_edge, $middle - $strip / 2)}]
       set high_limit [expr {min($high_edge, $middle + $strip / 2)}]
+
+      # Cut into close cells, clear of the routed nets' pins
+      if {$pin_clearance >= 0 && $high_limit - $low_limit < $strip} {
+        set strip_low [expr {$middle - $strip / 2}]
+        set strip_high [expr {$middle + $strip / 2}]
+        set clear 1
+        foreach pin [lindex $cell_pins $low] {
+          if {[lindex $pin [expr {$axis + 2}]] > $strip_low - $pin_clearance} {
+            set clear 0
+          }
+        }
+        foreach pin [lindex $cell_pins $high] {
+          if {[lindex $pin $axis] < $strip_high + $pin_clearance} {
+            set clear 0
+          }
+        }
+        if {$clear} {
+          set low_limit $strip_low
+          set high_limit $strip_high
+          incr into_cells
+        }
+      }
       set low_window [lindex $windows $low]
       set high_window [lindex $windows $high]
       lset windows $low [expr {$axis + 2}] [expr {min([lindex $low_window [expr {$axis + 2}]], $low_limit)}]
       lset windows $high $axis [expr {max([lindex $high_window $axis], $high_limit)}]
     }
   }
-  puts "trunk: [llength $boxes] trunk cells, $cuts pairs of windows cut apart"
+  puts "trunk: [llength $boxes] trunk cells, $cuts pairs of windows cut apart[expr {$pin_clearance >= 0 ? ", $into_cells of them into the cells" : ""}]"
   return $windows
 }
 
@@ -309,7 +340,7 @@ proc trunk_marker_count {report} {
 # Layers below the trunk are blocked outside windows of margin (dbu) around the cells of the nets routed,
 # kept a strip (dbu) apart. Returns the router's marker count; its last markers are against held nets, which
 # cannot move in this session.
-proc route_trunk_alone {block trunk_nets lower_layers margin strip report iterations} {
+proc route_trunk_alone {block trunk_nets lower_layers margin strip report iterations {pin_clearance -1}} {
   set other_nets {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
@@ -331,7 +362,7 @@ proc route_trunk_alone {block trunk_nets lower_layers margin strip report iterat
   }
 
   # Block the lower layers outside the windows
-  set windows [trunk_pin_windows $block $trunk_nets $margin $strip]
+  set windows [trunk_pin_windows $block $trunk_nets $margin $strip $pin_clearance]
   set obstructions [block_below_trunk $block $lower_layers [window_complement $block $windows]]
   puts "trunk: [llength $windows] pin windows, [llength $obstructions] obstructions on $lower_layers"
 

@@ -88,7 +88,8 @@ proc route_strays {report} {
   set markers 0
   if {[llength $routed] > 0} {
     set before [trunk_wire_shapes $block]
-    set markers [route_trunk_alone $block $routed $lower_layers $window $window_gap $report 6]
+    set pin_clearance [expr {$grouped ? int(0.1 * $dbu) : -1}]
+    set markers [route_trunk_alone $block $routed $lower_layers $window $window_gap $report 6 $pin_clearance]
     set after [trunk_wire_shapes $block]
     report_trunk_changes $before $after $changed_layers
     if {$markers > 0} {
