@@ -602,3 +602,263 @@ What failed or was not checked
   strays session.
 - The flat timing through both levels, ``TOP_SLICE_MEAN_PS`` and the
   own checks were not run on the trial's database.
+
+Top, second attempt
+-------------------
+
+Run t9-trunk6 takes run t9's routed top (``route.odb``) through ``make
+top-trunk`` at 4 threads, with the strays routed in groups and a sixth
+session. The stage ends with ``trunk.odb``, 0 trunk segments below M6 and
+0 router markers, and signoff's routing, lvs, slack and clocks pass on
+the final stage and GDS written from it.
+
+Cause
+~~~~~
+
+Three faults were left by run t9-trunk. Its strays sessions routed every
+stray net at once with all their windows open, so a net passing over a
+neighbour's clock gate jogged down inside that gate's window (47 and 18
+segments left). The last strays session ended on one M2 metal spacing
+marker between a via pad of ``u_readout.g_entry[4]``'s gated clock and the
+session's own obstruction. The ICG's window had been cut at its own edge
+(x = 572.076 um), where a buffer abuts it, so the obstruction began 13 nm
+from the GCLK pin's pad. Finally, the three corner spacing faults of
+signoff's routing lie between wires that the last strays session added and
+held nets, which the router does not judge for corner spacing. Two of
+them, read from ``trunk_markers.odb``, are::
+
+   clknet_0_u_readout.g_entry[13]  M3 (545.472 6.221) (545.490 6.241)
+   net7367                         M3 (545.436 6.187) (545.454 6.221)
+      corners 18 nm apart on the same y, where the rule asks for 20 nm
+   clknet_0_u_readout.g_entry[9]   M4 (551.075 8.400) (551.105 8.424)
+   net9555                         M4 (551.029 8.448) (551.075 8.472)
+      corners 24 nm apart, where the rule asks for 40 nm
+
+Fix
+~~~
+
+The top's make rule sets ``TRUNK_STRAY_GROUPS``, and only then do the
+strays and last strays sessions run in rounds:
+
+1. Each round finds the strays, splits them into groups and routes only the
+   first group, alone, with the group's windows open and every other net
+   held. A net's area is the box around its cells and ports grown by 0.5 um.
+   Two nets conflict when either area meets a window of the other, and each
+   net goes into the first group without a conflict, the most conflicted
+   nets first. The next round reads the database of the one before. The
+   make rule stops after a round that leaves no stray, after a round that
+   leaves as many strays as the one before, or after 20 rounds. The last
+   strays rounds fail in the last two cases.
+2. Where two cells of the routed nets are closer than the 0.1 um strip, the
+   strip is cut whole, into both cells, if it stays 0.1 um from every pin
+   of the routed nets on them. Without this, ``u_readout.g_entry[15]``'s
+   gated clock kept a 1.57 um M2 wire from the ICG's GCLK pin to the
+   abutting root buffer's input through 20 rounds of a first trial, since
+   the two windows touched.
+3. A marker whose sources are the session's own obstructions and one net
+   is not counted once a search of the database, with the obstructions
+   gone, finds no other shape within the layer's spacing of it: other
+   nets' wires and special wiring, ports, obstructions, and the placed
+   pins and obstructions of the cells there. ``scripts/check_trunk_markers.tcl``
+   runs the same count on a database and a router report.
+4. A sixth session, ``corner``, reads the last strays rounds' database,
+   holds the whole trunk and lets every other net move, as the repair
+   session does. The trunk nets that the last strays rounds rerouted are
+   held with their M2 to M5 boxes grown by the LEF's convex corner spacing
+   less the layer's spacing (2 nm on M2 and M3, 16 nm on M4 and M5). A free
+   wire that keeps the ordinary spacing from a grown box then also clears
+   the corner rule. Grown so, each of run t9-trunk's three faults comes
+   within the layer's spacing of a grown box (16 nm on M3 and 8 nm on M4,
+   against 18 and 24 nm), so the router would have reported all three. A
+   marker fails the stage.
+
+The slice's make rule sets none of this, so its sessions route all strays
+at once, cut no window into a cell and run no sixth session. The one change
+that the slice also takes is the marker count: it only lowers the count
+of a session that ended on markers, and the slice's strays and last strays
+sessions of run s9b-trunk5 ended on none.
+
+Results
+~~~~~~~
+
+The first session was run again by make and wrote a ``trunk_first.odb``
+identical, byte for byte, to run t9-trunk's. The strays rounds then took
+the 58 strays in 14 rounds, each of which ended at 0 markers:
+
+====== ====== ======= ========================== ======== ============
+Round  Groups  Nets    Markers by iteration       Time     Strays left
+====== ====== ======= ========================== ======== ============
+1      14      7       9, 3, 3, 3, 0              149 s    51
+2      13      7       21, 2, 2, 1, 1, 0          126 s    44
+3      12      10      29, 4, 3, 2, 2, 0          152 s    34
+4      11      8       17, 5, 4, 3, 3, 0          103 s    26
+5      10      4       1, 0                       51 s     22
+6      9       3       9, 4, 2, 0                 55 s     19
+7      8       2       3, 1, 0                    48 s     17
+8      7       1       17, 6, 6, 1, 1, 0          64 s     16
+9      6       1       0                          43 s     15
+10     5       2       2, 2, 2, 2, 0              83 s     13
+11     4       3       10, 4, 3, 3, 0             92 s     10
+12     3       3       3, 2, 1, 0                 65 s     7
+13     2       3       13, 2, 2, 1, 1, 0          88 s     4
+14     1       4       4, 1, 0                    54 s     0
+====== ====== ======= ========================== ======== ============
+
+Round 14 routed ``u_readout.g_entry[15]``'s gated clock with the strip cut
+into the ICG and its buffer, the only cut into cells in the run.
+
+==================== ================================ ================================
+Session              t9-trunk                         t9-trunk6
+==================== ================================ ================================
+``trunk``            97, 40.2 um                      97, 40.2 um
+                     316, 143, 119, 35, 27, 27, 17    the same markers
+                     574 s                            483 s
+``strays``           47, 14.0 um                      0
+                     58 nets at once                  58 nets in 14 rounds,
+                     126, 35, 27, 21, 20, 20, 3       each ending at 0 markers
+                     537 s                            1,451 s
+``repair``           47, 14.0 um                      0
+                     49, 49, 49, 3, 3, 0              58, 58, 58, 3, 3, 0
+                     636 s                            534 s
+``last_route``       48, 15.2 um                      1, 1.14 um
+                     3, 3, 3, 0                       3, 3, 3, 0
+                     454 s                            495 s
+``last_strays``      18, 7.6 um                       0
+                     23 nets at once                  1 net in 1 round
+                     91, 20, 17, 8, 8, 1, 1           0
+                     245 s                            34 s
+``corner``           none                             0
+                                                      1 net grown
+                                                      14, 14, 14, 0
+                                                      456 s
+Stage                failed on 1 marker               ``trunk.odb``, 0 segments,
+                     2,446 s                          0 markers, 3,453 s
+==================== ================================ ================================
+
+Each entry gives the trunk segments below M6 after the session, for the
+strays sessions the nets routed, the router's markers by iteration and the
+session's time. Every session of
+run t9-trunk6 ended at 0 markers except the first, which left its 17 for
+the repair as before. The rule report (``rules/rule_report.tcl`` with
+``CLOCK_TRUNK_LAYERS=M6-M7``) on the sessions' databases::
+
+   trunk_strays.odb       clock_trunk  PASS  0 segments, 0.00 um below M6 on 268 trunk nets
+   trunk_repaired.odb     clock_trunk  PASS  0 segments, 0.00 um below M6 on 268 trunk nets
+   trunk_last.odb         clock_trunk  FAIL  1 segments, 1.14 um below M6 on 268 trunk nets,
+                                       first: clk_delay_tree_1_9_n4 M4 1.14 um at (603.18 11.90)
+   trunk_last_strays.odb  clock_trunk  PASS  0 segments, 0.00 um below M6 on 268 trunk nets
+   trunk.odb              clock_trunk  PASS  0 segments, 0.00 um below M6 on 268 trunk nets
+                          clock_trunk_wired PASS  0 trunk nets without wires
+
+The last route rerouted ``clk_delay_tree_1_9_n4`` at the short that the
+first session leaves on it, as in run t9-trunk, and the last strays round
+routed that net alone::
+
+   trunk change: clk_delay_tree_1_9_n4, 22 shapes before, 10 after, 7 new, 4 new below the trunk
+     M4 (603.177 11.904) (604.317 11.928)
+   trunk strays round 1: routing clk_delay_tree_1_9_n4
+   trunk: 0 router markers with the other nets held
+   trunk strays after their own route: 0 nets
+
+The corner session grew that net's M2 to M5 boxes (``hold:
+clk_delay_tree_1_9_n4 grown by 2 2 16 16 dbu on M2 M3 M4 M5``). Its
+first iteration found 14 markers, which the free nets cleared in the
+fourth, and it moved no trunk net, since the trunk was held.
+
+Marker count check
+~~~~~~~~~~~~~~~~~~
+
+No session of this run ended on a marker against its own obstructions, so
+the new count was tried on run t9-trunk's database and report with
+``scripts/check_trunk_markers.tcl`` (22 s each). On the real marker it
+finds nothing but the net's own wiring within 18 nm, and on a copy of the
+report with the marker moved 24 nm up, to 11 nm below the VSS rail, it
+counts the marker::
+
+   trunk marker not counted: Metal Spacing on M2 at (572063 8856 572076 8874) between the
+      session's obstructions and u_readout.g_entry\[4\].u_entry_gate.gated_clk, no other shape within 18
+   check_trunk_markers: 0 counted
+
+   trunk marker counted: Metal Spacing on M2 at (572063 8880 572076 8890),
+      net VSS special wire (0 8901) (1071576 8919)
+   check_trunk_markers: 1 counted
+
+A first version, which counted a cell as soon as its master had an M2
+obstruction, counted the real marker against the ICG's own M2 obstruction,
+which lies 0.38 um away at x = 571.400 to 571.686 um once the cell's
+mirrored orientation is applied. The search now places each master box.
+
+Final stage and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run t9's ``route.odb`` and ``final.*`` were copied aside, ``trunk.odb``
+was copied over ``route.odb``, and ``make top-gds`` ran the final stage
+(32 s) and the GDS with make's own command lines. Run t9's files were then
+put back with their dates, and the trial's are ``final_trunk6.*``.
+``signoff run signoff/savory_cov.toml --only routing,lvs,slack,clocks
+--out build/signoff/toptrunk6 -j 4``::
+
+   PASS  slack        30 of 30 items passed, 308 s
+   PASS  lvs          7 of 7 items passed, 474 s
+   PASS  routing      6 of 6 items passed, 713 s
+   PASS  clocks       16 of 16 items passed, 888 s
+   figures: wire_length_um=2.496e+05 period_ns=1 setup_slack_ns=0.014265 hold_slack_ns=0.017186
+
+=========================== =============== ========================= ===============
+Figure (signoff)            t9              t9-trunk                  t9-trunk6
+=========================== =============== ========================= ===============
+Trunk segments below M6     501, 315.2 um   18, 7.6 um                0
+Setup at SS                 +9.8 ps         +13.4 ps                  +14.3 ps
+Hold at FF                  +14.7 ps        +18.2 ps                  +17.2 ps
+Clock slew at TT            43.4 ps         43.4 ps                   43.4 ps
+Register skew at ``clk``    not listed      17.0 ps                   16.1 ps
+routing                     pass            fail, 3 corner spacing    pass
+=========================== =============== ========================= ===============
+
+The worst setup is at SS in the func mode, and the worst hold at FF is
+the same in both modes. The t9 figures are those of *Third full pass* and
+the t9-trunk figures those of *Top* above. In this run the strays rounds
+were followed by the repair and by the last route, in which every net is
+ordinary, so the router judged corner spacing against their wires there.
+Only ``clk_delay_tree_1_9_n4`` was routed later with the other nets held,
+and the corner session kept the free nets clear of its corners. signoff's
+routing found no corner spacing fault on the die.
+
+What failed or was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- drc was not run, since it takes about 50 minutes at the top.
+- ``make top-trunk`` alone lists every stage from synthesis on, because the
+  earlier stages' stamps no longer match, so the stage ran as ``make -o
+  build/savory_cov/route.odb top-trunk``, which keeps run t9's
+  ``route.odb`` and runs the trunk stage only.
+- The first make run, at commit ``32c3cc7``, was stopped by hand during
+  its repair session: its strays rounds matched this run's up to round 13,
+  but ``u_readout.g_entry[15]``'s gated clock stayed stray through rounds
+  14 to 20, rerouted each time to the same 1.57 um M2 wire. The strip cut
+  into cells and the stop after a round without progress were added at
+  ``d1e8e4a``, and make ran the stage again from the first session.
+- That second run was ended by a TERM signal from outside the stage, not by
+  its time-out, 9 minutes into the corner session (its first try ran
+  14, 14, 14 markers before it stopped). The corner session was then run
+  alone with make's command line at ``d1e8e4a`` and wrote ``trunk.odb``.
+  The stage's stamp was written by make at ``d1e8e4a``.
+- The corner session grows only M2 to M5. A corner fault on M6 or M7
+  between a rerouted trunk wire and a held net would not be seen by the
+  router. In this run it had one net to grow, so it was tried on a small
+  case only, and the claim that it catches run t9-trunk's three faults
+  rests on their geometry, not on a run.
+- The marker count was tried on run t9-trunk's marker and a moved copy,
+  since no session of this run ended on a marker against its own
+  obstructions.
+- The strays rounds took 1,451 s against 537 s for run t9-trunk's one
+  strays session. The 16 clock gate root nets of the readout overlap, so
+  the first rounds hold one of them each.
+- The slice's sessions were not run with this code. The reasoning above is
+  the only check that they are unchanged.
+- The slice GDS merged into the top's GDS is run s9b-trunk5's while the
+  slice's LEF and Liberty views are run s9b's, as in run t9-trunk.
+- The rule reports ran beside the route sessions with 1 thread, each in its
+  own session with one database.
+- The flat timing through both levels, ``TOP_SLICE_MEAN_PS`` and the own
+  checks were not run on the trial's database.

@@ -360,3 +360,14 @@ the runs that decided something are beside this table.
      - routing fails on 3 corner spacing faults, lvs clean, drc not run; trunk rule 18 segments (7.6 um)
      - 2,443.8 own (unchanged)
      - ``021_clock_trunk_fourth.rst``
+   * - t9-trunk6
+     - savory_cov
+     - d1e8e4a (trunk stage, final, sign-off)
+     - trunk stage on run t9's route with the strays routed in groups and a corner session: ``trunk.odb``, 0 markers; final and GDS from ``trunk.odb``; ``signoff run --only routing,lvs,slack,clocks``
+     - +14.3
+     - 0
+     - +17.2 (FF, func and shift)
+     - 0
+     - routing, lvs, slack and clocks pass, drc not run; trunk rule 0 segments
+     - 2,443.8 own (unchanged)
+     - ``021_clock_trunk_fourth.rst``
