@@ -60,13 +60,12 @@ proc add_special_box {swire layer x0 y0 x1 y1 grow} {
     [expr {$y1 + $margin}] NONE
 }
 
-# Copy a net's wire shapes into special wiring of the same net, each metal box grown by its layer's entry in grow
-# The path iterator gives the segments and vias, and the decoder the router's patches, which the
-# iterator leaves out (a patch's offsets count from the point before it).
-proc wire_to_special {net {grow {}}} {
-  set tech [ord::get_db_tech]
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
+# Return a wire's shapes in order: its vias as via, tech via and origin, its segments and the router's patches
+# as box, layer and box
+# The path iterator gives the segments and vias, and the decoder the patches, which the iterator leaves out
+# (a patch's offsets count from the point before it).
+proc wire_shapes {wire} {
+  set shapes {}
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -76,16 +75,9 @@ proc wire_to_special {net {grow {}}} {
       set shape [odb::dbWirePathShape_shape_get $path_shape]
       if {[$shape isVia]} {
         set point [odb::dbWirePathShape_point_get $path_shape]
-        odb::dbSBox_create $swire [$shape getTechVia] [$point getX] [$point getY] NONE
-        if {[dict size $grow] == 0} continue
-        foreach box [[$shape getTechVia] getBoxes] {
-          set layer [$box getTechLayer]
-          if {[$layer getType] ne "ROUTING"} continue
-          add_special_box $swire $layer [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
-            [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}] $grow
-        }
+        lappend shapes [list via [$shape getTechVia] [$point getX] [$point getY]]
       } else {
-        add_special_box $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $grow
+        lappend shapes [list box [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
   }
@@ -107,7 +99,37 @@ proc wire_to_special {net {grow {}}} {
       # The decoder's rectangle has no Tcl binding, so its four offsets are read from the wire's data
       set index [$decoder getJunctionId]
       lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x0 y0 x1 y1
-      add_special_box $swire $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] $grow
+      lappend shapes [list box $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+    }
+  }
+  return $shapes
+}
+
+# Return the metal boxes of a via placed at x y, each as layer and box
+proc via_metal_boxes {via x y} {
+  set boxes {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] ne "ROUTING"} continue
+    lappend boxes [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] \
+      [expr {$y + [$box yMax]}]]
+  }
+  return $boxes
+}
+
+# Copy a net's wire shapes into special wiring of the same net, each metal box grown by its layer's entry in grow
+proc wire_to_special {net {grow {}}} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach shape [wire_shapes [$net getWire]] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via x y
+      odb::dbSBox_create $swire $via $x $y NONE
+      if {[dict size $grow] == 0} continue
+      foreach box [via_metal_boxes $via $x $y] {
+        add_special_box $swire {*}$box $grow
+      }
+    } else {
+      add_special_box $swire {*}[lrange $shape 1 end] $grow
     }
   }
   return $swire
@@ -576,44 +598,13 @@ proc stray_groups {block nets margin reach} {
 # Return every metal box of a wire as layer name and box, with its vias' metal and the router's patches
 proc wire_metal_boxes {wire} {
   set boxes {}
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set point [odb::dbWirePathShape_point_get $path_shape]
-        foreach box [[$shape getTechVia] getBoxes] {
-          set layer [$box getTechLayer]
-          if {[$layer getType] ne "ROUTING"} continue
-          lappend boxes [list [$layer getName] [expr {[$point getX] + [$box xMin]}] \
-            [expr {[$point getY] + [$box yMin]}] [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
-        }
-      } else {
-        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      foreach box [via_metal_boxes {*}[lrange $shape 1 end]] {
+        lappend boxes [lreplace $box 0 0 [[lindex $box 0] getName]]
       }
-    }
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set layer NULL
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
-        || $opcode == $odb::dbWireDecoder_SHORT} {
-      set layer [$decoder getLayer]
-    } elseif {$opcode == $odb::dbWireDecoder_POINT} {
-      lassign [$decoder getPoint] x y
-    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-      lassign [$decoder getPoint_ext] x y
-    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
-      set via [$decoder getTechVia]
-      set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
-    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-      set index [$decoder getJunctionId]
-      lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x0 y0 x1 y1
-      lappend boxes [list [$layer getName] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+    } else {
+      lappend boxes [lreplace [lrange $shape 1 end] 0 0 [[lindex $shape 1] getName]]
     }
   }
   return $boxes
