@@ -176,9 +176,10 @@ $(TOP_BUILD)/stamps/route: top-force
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/groute.odb $(TOP_BUILD)/stamps/route
 	$(call top_stage,route,$(TOP_ROUTE_LIMIT) env TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS),$(TOP_ROUTE_THREADS))
 
-# Clock trunk: the slice's trunk stage (flow/common/trunk_session.tcl) on the top's trunk layers, with the strays
-# routed in groups, one session a group, and a sixth session that repairs the other nets around the trunk. The
-# final stage reads trunk.odb.
+# Trial: the slice's clock trunk stage (flow/common/trunk_session.tcl) on the top's trunk layers, with the strays
+# routed in groups, one session a group, and a sixth session that repairs the other nets around the trunk. No
+# later stage reads trunk.odb: in run t11 it met the trunk rule but left a corner spacing fault between two
+# trunk nets and spread the register clocks beyond the skew limit.
 top-trunk: $(TOP_BUILD)/trunk.odb
 TOP_TRUNK_SESSION := flow/common/trunk_session.tcl
 TOP_TRUNK_ROUNDS := 20
@@ -224,7 +225,7 @@ top-final: $(TOP_BUILD)/final.odb
 $(TOP_BUILD)/stamps/final: top-force
 	$(call top_stamp,final,$(TOP_COMMON) $(TOP_FLOW)/final.tcl flow/common/net_names.tcl,)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/trunk.odb $(TOP_BUILD)/stamps/final
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/stamps/final
 	$(call top_stage,final,$(TOP_CORNERS))
 
 # GDS of the top, with the slice's own GDS merged when it exists. The counter macro has no layout, and
