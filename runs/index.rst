@@ -371,3 +371,36 @@ the runs that decided something are beside this table.
      - routing, lvs, slack and clocks pass, drc not run; trunk rule 0 segments
      - 2,443.8 own (unchanged)
      - ``021_clock_trunk_fourth.rst``
+   * - s11
+     - cov_slice
+     - 5ae323b (trunk stage), cb5e477 (ECO, final, views, sign-off)
+     - trunk stage in the build on run s9b's route, ECO with the leaf nets renamed before extraction and a strays session after it, final, views; whole ``signoff run``: SIGNOFF PASS
+     - +5.0
+     - 0
+     - +1.8 (FF, func and shift)
+     - 0
+     - 0 router markers, drc and lvs clean; trunk rule 0 segments
+     - 6,691.9
+     - ``023_trunk_stage_in_build.rst``
+   * - t11
+     - savory_cov
+     - dfb4499
+     - synthesis to GDS on run s11's views with the trunk stage (strays in 18 grouped rounds, corner session) and final from ``trunk.odb``; whole ``signoff run``: SIGNOFF FAIL on routing and drc
+     - +12.9
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 1 M3 corner spacing fault between two trunk nets (routing and drc), lvs clean; trunk rule 0 segments; flat skew 103.1 ps at SS
+     - 2,445.6 own
+     - ``023_trunk_stage_in_build.rst``
+   * - t11r
+     - savory_cov
+     - 0dc7b60
+     - run t11's route through the final stage and GDS as committed (no trunk stage), on run s11's views; ``signoff run --only parasitics,slack,clocks,routing,lvs`` and flat timing
+     - -0.6
+     - -0.6
+     - +1.6 (FF, func and shift); flat -2.1 at FF on probe inputs
+     - 0
+     - routing and lvs clean, drc not run; trunk rule not met (587 segments before the trunk stage)
+     - not read
+     - ``023_trunk_stage_in_build.rst``

@@ -19,12 +19,19 @@ with the eight slices merged. Flat timing through both levels, clock skew
 and insertion delay, the IR sum, scan shift, the Vt mix, utilization and
 outline, the four-state reset and the checks of the hand-off views pass as
 well. One own check is not met: the rule report finds clock trunk
-segments below their layers at both levels. It stays listed in
-`signoff/pending` with its attempts, and the release note *Savory-COV
-release 1.0* lists it with the other known limits. Commits after
-`3c5d44a` add records and documents, the trunk trial's later attempts
-(a stage that no build reads) and a stronger check in the testbench's
-latency run, and change neither the RTL nor any stage of the build.
+segments below their layers at both levels, and the release note
+*Savory-COV release 1.0* lists it with the other known limits.
+
+Since `3c5d44a` the slice's build includes the clock trunk stage. Built in
+place, the slice then meets the trunk rule and reads `SIGNOFF PASS` (run
+s11). At the top the trunk stage also meets the rule, but it leaves one
+corner spacing fault in signoff's routing and spreads the flat clock skew
+to 103.1 ps (run t11), so the top's build does not take it. The top as
+committed, rebuilt on the new slice, misses setup by 0.6 ps at one
+endpoint, and flat hold at FF misses by 2.1 ps on probe inputs (run
+t11r). The section *After release 1.0* below gives the figures. No clean
+`make signoff` has run with these changes, so release 1.0 stands as
+above. The RTL is unchanged.
 
 The RTL of both levels was frozen at commit `69bdcde`. At freeze the slice
 core is 120.74 x 120.96 um (die 125.06 x 125.28 um) at 53% starting
@@ -88,44 +95,72 @@ Liberty views.
 | LVS (pin tracing) | no open or short | clean at both levels | signoff `lvs` |
 | Hand-off views | each view read back against its layout | pins, reserved M7 tracks and the six timing models pass; the top's models give the `clk` insertion with the slices' own latency | `make check-views`, runs s10, t10, record *Top model clock insertion* |
 
+### After release 1.0
+
+Runs s11, t11 and t11r were built in place, not from a clean checkout
+(record *Clock trunk stage in the build*). Run s11 takes the release run's
+routed slice through the slice's trunk stage, ECO and views at commit
+`cb5e477`. Run t11 rebuilds the top from synthesis on those views with the
+top's trunk stage (commit `dfb4499`), and run t11r takes the same route
+without the trunk stage, as commit `0dc7b60` builds the top.
+
+| Figure | Slice, run s11 | Top, run t11r (as committed) | Top, run t11 (trunk stage) |
+|---|---|---|---|
+| `signoff run` | whole: `SIGNOFF PASS`, 29 checks | slack, clocks, routing, lvs, parasitics: `slack` fails by 0.6 ps at one endpoint | whole: `SIGNOFF FAIL`, 28 checks pass; `routing` and `drc` fail on one M3 corner spacing fault between two trunk nets |
+| Setup at SS, hold at FF | +5.0 ps, +1.8 ps | -0.6 ps, +1.6 ps | +12.9 ps, +10.2 ps |
+| Rule report | clean, 0 trunk segments below M5 | 587 trunk segments below M6 | clean, 0 trunk segments below M6 |
+| Flat timing with run s11 | | hold -2.1 ps at FF on probe inputs; skew 83.6 ps at SS | setup and hold met; skew 103.1 ps at SS against 100 ps |
+| Trunk stage | 3,526 s at 4 threads | none | 3,379 s at 4 threads |
+
+With run t11 the IR sum is 1.84%, and scan shift, the Vt mix, the
+four-state reset, utilization and outline and the hand-off views' checks
+pass. Neither top build is clean, so release 1.0 stays the signed-off
+build.
+
 Open items:
 
-- The rule report finds clock trunk segments below the trunk layers: 92
-  in the slice (M3 and M4, mostly on the nets that drive the clock gates
-  and leaf buffers) and 501 at the top. Three attempts missed it. The
-  trunk layers given to clock nets at global route leave the detailed
-  router free to jog below them, since it has no layer range of its own
-  (every run). A two-pass route that held the trunk as a special net left
-  106 shorts in the merged GDS (run t6). A trial stage that routes the
-  trunk again with every other net held cut the slice's segments to 23,
-  but signoff's routing found 14 M3 corner spacing faults against the held
-  wiring (run s7-trunk), so no later stage reads it. The record *Clock
-  trunk on its own layers* gives the causes. After the release run, the
-  trial stage reached the rule on the slice. On run s9b's route it now
-  keeps the trunk cells' open windows apart, holds the root nets at their
-  rule's doubled spacing, ends with a route of every net as ordinary
-  wiring and routes again alone any trunk net left below M5. It leaves 0
-  segments and 0 markers, and signoff's routing, drc, lvs, slack and clocks
-  pass on its GDS, with hold at FF down to +1.7 ps (runs s9b-trunk and
-  s9b-trunk5, record *Clock trunk, fourth attempt*). No build reads it
-  yet, since it adds about 75 minutes at 4 threads to the slice. The same
-  five sessions at the top cut run t9's 501 segments to 18 (7.6 um) but
-  end on one router marker against the stage's own obstruction, and
-  signoff's routing finds 3 corner spacing faults that the last session
-  made against held nets (run t9-trunk). At the top, 58 stray nets are
-  routed together, and each jogs down inside a neighbour's open window.
+- The top's clock trunk rule. The rule report of the release run finds
+  501 trunk segments (315.2 um) below M6 at the top, the detailed router's
+  jogs near the trunk's buffers and gates. Three attempts missed it: the
+  trunk layers given to clock nets at global route (every run), a two-pass
+  route that held the trunk as a special net (106 lvs shorts, run t6), and
+  the held-net trunk stage of run s7-trunk, whose held wiring hid corner
+  spacing from the router. The trunk stage now reaches 0 segments at the
+  top, with the stray nets routed again in groups whose windows do not
+  meet and a last session around the held trunk (runs t9-trunk6 and t11),
+  but in run t11 one M3 corner spacing fault between two trunk nets remains,
+  and the stage's detours (the trunk's wire grew by 4.7%) put the latest
+  registers, the readout's entry flops, 21 ps later than in the release
+  run, for 103.1 ps of flat skew at SS. The
+  records *Clock trunk on its own layers*, *Clock trunk, fourth attempt*
+  and *Clock trunk stage in the build* give the causes.
+- The top built on the slice with its trunk stage is not clean (run
+  t11r). Setup misses by 0.6 ps at SS on one top path from the `dma_ready`
+  port through two hold buffers, which `signoff/pending` lists, and flat
+  hold at FF misses by 2.1 ps on probe inputs into slice 4. The top's flow
+  has no ECO stage for the first, and the second needs a larger hold margin
+  on the slice's probe inputs.
+- The slice's trunk rule is met in the build, but no clean run has
+  confirmed it, and the slice's margins are thin: setup +5.0 ps at SS and
+  hold +1.8 ps at FF in run s11. The probe inputs' hold chains must cover
+  the top trunk's variation at FF within the 250 ps that the slice has at
+  SS, and a buffer takes 2.4 times as long at SS as at FF, so the window
+  leaves little margin (record *Slice probe input hold window*).
 - The top's timing models are written by OpenSTA's `write_timing_model`,
   which leaves the slices' own clock latency out of the `clk` insertion.
   The model script rewrites those values from the latency with the slices'
   latency included, so it depends on the layout of the written file. It
   stops with an error if a value is not found.
-- The slice's setup slack is 1.9 ps. The probe inputs' hold chains must
-  cover the top trunk's variation at FF within the 250 ps that the slice
-  has at SS, and a buffer takes 2.4 times as long at SS as at FF, so the
-  window leaves little margin (record *Slice probe input hold window*).
-- The ECO stage changes cells: in runs s9b and s10 it swapped 39 cells to SLVT,
-  upsized 4, added 5 hold buffers and routed 81 nets again with no marker.
-  Buffer removal is left out of it, since it crashed in run s8.
+- The ECO stage changes cells: in run s11 it swapped 50 cells to SLVT,
+  upsized 5, added 25 hold buffers and routed 141 nets again with no
+  marker, after which one trunk net is routed again alone. Buffer removal
+  is left out of it, since it crashed in run s8. Until commit `cb5e477` its
+  extraction read the clock tree's leaf nets without some of their
+  resistors (their names matched their drivers'), so the release run's ECO
+  repaired a view that differs from signoff's.
+- The top's final stage reports its own timing on the placement's wire
+  estimate with both corners loaded, and reads -41.3 ps of hold at FF
+  where signoff's `slack` reads +14.7 ps. No check reads that report.
 
 ## Layout of the repository
 
@@ -160,18 +195,19 @@ This runs signoff's lock, design, bench, coverage and mutants checks, the
 slice's flow through placement with its gate checks and floorplan check,
 the top through placement on the placed slice's views with its own gate and
 floorplan checks, an early sign-off of each level, and the four-state reset
-simulation. It took 1,782 s (about 30 minutes) at commit `3c5d44a`.
+simulation. It took 1,841 s (about 31 minutes) at commit `dfb4499`.
 
 Other targets:
 
 | Target | What it builds or runs |
 |---|---|
 | `make` | both levels to GDS and the hand-off views of each level under `build/handoff`: GDS, netlist, SPEF for SS, TT and FF, SDC for `func` and `shift`, LEF, and Liberty for SS, TT and FF, as *Savory-COV hand-off* describes |
-| `make signoff` | everything that `make` builds, a whole `signoff run` of each level, then every own check (3 h 41 min in the release run) |
+| `make signoff` | everything that `make` builds, a whole `signoff run` of each level, then every own check (3 h 41 min in the release run; the slice's trunk stage adds about an hour) |
 | `make own-checks` | starting utilization and outline, rule reports, scan shift, Vt mix, flat timing with skew and insertion delay, IR sum, the four-state reset simulation and the checks of the hand-off views |
 | `make check-views`, `make views-bad` | the hand-off views read back against each level's layout and timing, and each of those checks on a damaged copy |
 | `make bench`, `make unit` | the testbench on the RTL, and the unit benches |
 | `make slice-place`, `make top-place` | each level through placement |
 | `make slice-route`, `make top-route` | each level through detailed routing |
-| `make slice-trunk`, `make top-trunk` | a trial: the clock trunk routed again on its own layers with every other net held, and the markers repaired around it, with (in the slice) a second route of the nets that stray below the trunk and a last route of every net; no later stage reads it |
-| `make slice-eco` | the timing ECO stage on the routed slice, which `make` runs and which changes nothing when the routed timing is met |
+| `make slice-trunk` | the slice's clock trunk stage, which the ECO reads: the trunk routed again on its own layers with every other net held, the nets that stray below it routed again in their own windows, the markers repaired around it, a last route of every net and a last route of the strays |
+| `make top-trunk` | a trial of the same stage at the top, with the strays routed in groups and a last repair around the held trunk; no later stage reads it |
+| `make slice-eco` | the timing ECO stage on the slice's trunk stage, which `make` runs, which changes nothing when the routed timing is met, and after which any trunk net that its route took below M5 is routed again alone |
