@@ -362,7 +362,7 @@ proc trunk_marker_count {report} {
 # Layers below the trunk are blocked outside windows of margin (dbu) around the cells of the nets routed,
 # kept a strip (dbu) apart. Returns the router's marker count; its last markers are against held nets, which
 # cannot move in this session.
-proc route_trunk_alone {block trunk_nets lower_layers margin strip report iterations {pin_clearance -1}} {
+proc route_trunk_alone {block trunk_nets lower_layers margin strip report iterations {pin_clearance -1} {held_grown {}}} {
   set other_nets {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
@@ -371,7 +371,7 @@ proc route_trunk_alone {block trunk_nets lower_layers margin strip report iterat
     }
   }
   puts "trunk: [llength $trunk_nets] trunk nets to route, [llength $other_nets] other routed nets held"
-  set stash [hold_nets $block $other_nets]
+  set stash [hold_nets $block $other_nets $held_grown]
 
   # Take the trunk's wires and guides off
   foreach net $trunk_nets {

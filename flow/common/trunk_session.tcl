@@ -67,11 +67,17 @@ set window [expr {int(0.45 * $dbu)}]
 set window_gap [expr {int(0.1 * $dbu)}]
 set stray_margin [expr {int(0.5 * $dbu)}]
 
+# The LEF's convex corner spacing less the layer's spacing, by which held wiring is grown where the router must
+# also keep corner spacing from it
+set corner_grow [dict filter [dict create M2 [expr {int(0.002 * $dbu)}] M3 [expr {int(0.002 * $dbu)}] \
+  M4 [expr {int(0.016 * $dbu)}] M5 [expr {int(0.016 * $dbu)}]] key {*}$lower_layers]
+
 # Route the stray trunk nets alone, with only their own windows open, and return the router's markers
 # Grouped, only the first group is routed, the strays left are written for make's loop, and the names of the
 # rerouted nets are added to a list for the corner session.
 proc route_strays {report} {
-  global block lower_layers window window_gap trunk_lowest stray_margin changed_layers grouped round session build dbu
+  global block lower_layers window window_gap trunk_lowest stray_margin changed_layers grouped round session build dbu \
+    corner_grow
   set strays [stray_trunk_nets $block $trunk_lowest $stray_margin]
   puts "trunk strays: [llength $strays] nets, [join [lmap net $strays {$net getName}]]"
   set routed $strays
@@ -91,7 +97,18 @@ proc route_strays {report} {
   if {[llength $routed] > 0} {
     set before [trunk_wire_shapes $block]
     set pin_clearance [expr {$grouped ? int(0.1 * $dbu) : -1}]
-    set markers [route_trunk_alone $block $routed $lower_layers $window $window_gap $report 6 $pin_clearance]
+    # In the last strays rounds the rest of the trunk stays held through the corner session, so it is held
+    # grown here, or a new wire can end closer to its corner than the rule allows (one M3 fault in run t11)
+    set held_grown {}
+    if {$grouped && $session eq "last_strays"} {
+      foreach net [lindex [split_trunk_nets $block] 0] {
+        if {$net ni $routed} {
+          dict set held_grown [$net getName] $corner_grow
+        }
+      }
+    }
+    set markers [route_trunk_alone $block $routed $lower_layers $window $window_gap $report 6 $pin_clearance \
+      $held_grown]
     set after [trunk_wire_shapes $block]
     report_trunk_changes $before $after $changed_layers
     if {$markers > 0} {
@@ -176,11 +193,9 @@ switch $session {
     set stream [open $build/reports/trunk_last_strays_nets.txt]
     set rerouted [lsort -unique [split [string trim [read $stream]]]]
     close $stream
-    set corner_grow [dict create M2 [expr {int(0.002 * $dbu)}] M3 [expr {int(0.002 * $dbu)}] \
-      M4 [expr {int(0.016 * $dbu)}] M5 [expr {int(0.016 * $dbu)}]]
     set grown {}
     foreach name $rerouted {
-      dict set grown $name [dict filter $corner_grow key {*}$lower_layers]
+      dict set grown $name $corner_grow
     }
     puts "trunk corner: [llength $rerouted] nets rerouted by the last strays rounds, grown on $lower_layers"
     set markers [repair_around_trunk $block $build/reports/trunk_corner_drc.rpt $grown]
