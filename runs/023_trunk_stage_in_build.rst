@@ -98,7 +98,9 @@ databases come from the code of commit ``cb5e477``. Commit ``a334b48``
 later moved the wire reading of ``flow/common/trunk_route.tcl`` into one
 procedure; on every net of run s11's ``trunk_first.odb`` the held-net copy
 and the box list gave the same shapes, in the same order, as before, and
-the stamps were renewed in the same way. The clean run of the next release
+the stamps were renewed in the same way, and again after commit
+``4445d89``, whose held-trunk growth applies only to grouped rounds. The
+clean run of the next release
 repeats the stage with the merged code.
 
 Top, run t11
@@ -218,6 +220,35 @@ slice's own worst hold at FF, +1.8 ps, is inside the slice
 (``u_detect`` to ``u_packer``). With the trunk stage (run t11) the probe input class
 read +5.4 ps flat at FF, on another top tree.
 
+Corner spacing trials, runs t11c and t11d
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run t11c takes run t11's ``trunk_last.odb`` through the last strays rounds
+and the corner session again, in a build folder of its own, with commit
+``4445d89``: in the last strays rounds every other trunk net is held grown
+by the corner allowance (2 nm on M2 and M3, 16 nm on M4 and M5), as the
+corner session grows the rerouted nets. The round routed the same 3 strays
+(113 s, 0 markers, 0 left) and the corner session ended at 0 markers
+(494 s). The rule report on its final database is clean, and the fault
+between the two trunk nets is gone, but signoff's routing found two others::
+
+   FAIL  routing      5 of 6 items passed, 517 s
+         fail rules/Corner_Spacing/M3: 2 in .../routing/violations.txt: net6785 and u_readout.g_entry[7].u_entry_gate.gated_clk at 569.943 8.431 um, net9474 and u_readout.g_entry[7].u_entry_gate.gated_clk at 569.943 8.347 um
+   PASS  lvs          7 of 7 items passed, 426 s
+
+Both lie between signal nets that the corner session moved and an ICG's
+output, a trunk net that the session held at its own size. Run t11d grew
+every held trunk net in the corner session instead. Its detailed route
+began at 3,131 markers and stopped with an error, because the grown trunk
+closed a register's scan enable pin::
+
+   [ERROR DRT-1231] Pin u_readout.g_entry\[4\].stored\[56\]$_DFF_P_/SE does not have access point
+
+Commit ``4445d89`` keeps the change of run t11c; the change of run t11d was
+not kept. A corner session that grows only the trunk nets near the nets it
+moves, or that checks corner spacing against held wiring itself, is left
+for the next attempt.
+
 Decision
 ~~~~~~~~
 
@@ -229,8 +260,8 @@ flat skew limit. Built as committed (run t11r), the top misses setup by
 0.6 ps at one endpoint and flat hold at FF by 2.1 ps, so neither top build
 of this record is clean, and release 1.0 stays the signed-off build. The
 setup miss stands in ``signoff/pending``. The flat hold miss asks for a
-larger hold margin on the slice's probe inputs. Two fixes follow from the
-top's findings. In the last strays rounds the other trunk nets can be held grown by the corner spacing
-allowance, as the corner session grows the rerouted ones, and the top's
-clock tree can be balanced again after the trunk stage, or the trunk stage
-can route before the tree's last balancing. Neither was run.
+larger hold margin on the slice's probe inputs. Two fixes follow from the top's findings. Holding the rest of the trunk
+grown in the last strays rounds was tried in runs t11c and t11d above and
+moved the corner faults elsewhere. Balancing the top's clock tree again
+after the trunk stage, or routing the trunk before the tree's last
+balancing, was not run.

@@ -404,3 +404,25 @@ the runs that decided something are beside this table.
      - routing and lvs clean, drc not run; trunk rule not met (587 segments before the trunk stage)
      - not read
      - ``023_trunk_stage_in_build.rst``
+   * - t11c
+     - savory_cov
+     - 4445d89
+     - run t11's ``trunk_last.odb`` through the last strays rounds with the held trunk grown by the corner allowance and the corner session; final and GDS; ``signoff run --only routing,lvs``
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - routing fails on 2 M3 corner spacing faults against an ICG's output, lvs clean; trunk rule 0 segments
+     - not read
+     - ``023_trunk_stage_in_build.rst``
+   * - t11d
+     - savory_cov
+     - 4445d89 with every held trunk net grown in the corner session (not kept)
+     - corner session of run t11c again
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - detailed route stopped: a scan enable pin without access point
+     - not read
+     - ``023_trunk_stage_in_build.rst``

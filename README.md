@@ -131,7 +131,9 @@ Open items:
   but in run t11 one M3 corner spacing fault between two trunk nets remains,
   and the stage's detours (the trunk's wire grew by 4.7%) put the latest
   registers, the readout's entry flops, 21 ps later than in the release
-  run, for 103.1 ps of flat skew at SS. The
+  run, for 103.1 ps of flat skew at SS. Holding the rest of the trunk grown by
+  the corner allowance in the last strays rounds cleared that fault but left
+  two against an ICG's output (run t11c). The
   records *Clock trunk on its own layers*, *Clock trunk, fourth attempt*
   and *Clock trunk stage in the build* give the causes.
 - The top built on the slice with its trunk stage is not clean (run
@@ -195,7 +197,7 @@ This runs signoff's lock, design, bench, coverage and mutants checks, the
 slice's flow through placement with its gate checks and floorplan check,
 the top through placement on the placed slice's views with its own gate and
 floorplan checks, an early sign-off of each level, and the four-state reset
-simulation. It took 1,841 s (about 31 minutes) at commit `dfb4499`.
+simulation. It took 1,721 s (about 29 minutes) at commit `4c3fd60`.
 
 Other targets:
 
