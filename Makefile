@@ -115,16 +115,19 @@ $(eval $(call handoff_level,savory_cov))
 
 # Whole sign-off of both levels, then the project's own checks
 # The slice's run goes beside the top's build, which needs only the slice's views. Every part runs even
-# when an earlier one fails, and the target fails at the end.
+# when an earlier one fails, and the target fails at the end. SIGNOFF_FLAGS passes more options to both
+# whole runs, for a release build '--release --record'.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) slice-final slice-abstract
 	@mkdir -p build/logs; status=0; \
-	signoff run signoff/cov_slice.toml --out build/signoff/cov_slice -j 8 > build/logs/signoff_cov_slice.log 2>&1 & \
+	signoff run signoff/cov_slice.toml $(SIGNOFF_FLAGS) --out build/signoff/cov_slice -j 8 > build/logs/signoff_cov_slice.log 2>&1 & \
 	slice_run=$$!; \
 	$(MAKE) handoff || status=1; \
 	wait $$slice_run || status=1; \
 	tail -40 build/logs/signoff_cov_slice.log; \
-	signoff run signoff/savory_cov.toml --out build/signoff/savory_cov -j 8 || status=1; \
+	signoff run signoff/savory_cov.toml $(SIGNOFF_FLAGS) --out build/signoff/savory_cov -j 8 || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -67,7 +67,7 @@ TOP_SLICE_MEAN_PS ?= 186
 TOP_SLICE_MEAN_FAST_PS ?= 120
 
 .PHONY: top-synth top-floorplan top-rules top-pdn top-place top-image top-check top-force
-.PHONY: top-strip-check top-gate top-cts top-groute top-route top-trunk top-final top-gds top-rule-report top-final-image
+.PHONY: top-strip-check top-gate top-cts top-groute top-route top-trunk top-eco top-final top-gds top-rule-report top-final-image
 
 top-force:
 
@@ -219,13 +219,27 @@ $(TOP_BUILD)/trunk.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/stamps/trunk
 	$(call top_trunk_rounds,trunk_last_strays,last_strays,fail)
 	$(call top_stage,trunk_corner,$(TOP_ROUTE_LIMIT) env TRUNK_SESSION=corner TRUNK_STRAY_GROUPS=1,,$(TOP_TRUNK_SESSION))
 
+# Timing ECO on the routed top: setup and hold repaired on the routed wires' SPEF, the slices' probe pins to a
+# hold margin of their own, and the nets of new or changed cells routed again, with the route's time-out
+top-eco: $(TOP_BUILD)/eco.odb
+
+$(TOP_BUILD)/stamps/eco: top-force
+	$(call top_stamp,eco,$(TOP_COMMON) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_parasitics.tcl $(TOP_FLOW)/clock.tcl \
+	  flow/common/net_names.tcl flow/common/cell_counts.tcl rules/cell_padding.tcl rules/clock_layers.tcl,)
+
+$(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb $(TOP_BUILD)/stamps/eco
+	$(call top_stage,eco_parasitics)
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_BUILD)/stamps/eco
+	$(call top_stage,eco,$(TOP_ROUTE_LIMIT) env $(TOP_CORNERS))
+
 # Fill and the final database, DEF and netlist
 top-final: $(TOP_BUILD)/final.odb
 
 $(TOP_BUILD)/stamps/final: top-force
 	$(call top_stamp,final,$(TOP_COMMON) $(TOP_FLOW)/final.tcl flow/common/net_names.tcl,)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/stamps/final
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/stamps/final
 	$(call top_stage,final,$(TOP_CORNERS))
 
 # GDS of the top, with the slice's own GDS merged when it exists. The counter macro has no layout, and

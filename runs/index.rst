@@ -426,3 +426,36 @@ the runs that decided something are beside this table.
      - detailed route stopped: a scan enable pin without access point
      - not read
      - ``023_trunk_stage_in_build.rst``
+   * - t12a
+     - savory_cov
+     - 2330717 with a first top ECO (constraints before the wires, probe pins repaired by the resizer to 18 ps, not kept)
+     - ECO on run t11's ``route.odb``, final; ``signoff run --only parasitics,slack,clocks,routing``
+     - -8.8
+     - -862.5
+     - +6.3 (FF)
+     - 0
+     - routing passes (0 markers after the ECO's route), drc not run; setup fails on 299 probe pins of slice 5 behind 562 new buffers
+     - not read
+     - ``024_top_eco.rst``
+   * - t12c
+     - savory_cov
+     - 2330717 with the ECO reading the constraints after the SPEF (probe pins repaired by the resizer, which inserted nothing)
+     - ECO on run t11's ``route.odb``, final; ``signoff run --only parasitics,slack`` and flat timing
+     - +9.3
+     - 0
+     - +6.3 (FF); flat -1.8 at FF on probe inputs
+     - 0
+     - not run
+     - not read
+     - ``024_top_eco.rst``
+   * - t12e
+     - savory_cov
+     - 2330717 with the ECO as committed next
+     - ECO on run t11's ``route.odb`` (1 cell to SLVT, 133 probe hold cells, 2 hold buffers, 272 nets routed again, 0 markers), final; ``signoff run --only parasitics,slack`` and flat timing
+     - +33.9
+     - 0
+     - +6.3 (FF); flat +1.8 at FF, probe inputs +2.5
+     - 0
+     - not run
+     - 2,453.6 own (after the ECO)
+     - ``024_top_eco.rst``

@@ -4,7 +4,7 @@ source flow/savory_cov/stage.tcl
 source flow/savory_cov/clock.tcl
 source flow/common/cell_counts.tcl
 set ::clock_tree_built 1
-open_stage route
+open_stage eco
 set_propagated_clock [all_clocks]
 
 # Fill the rows with plain filler cells
