@@ -27,11 +27,13 @@ place, the slice then meets the trunk rule and reads `SIGNOFF PASS` (run
 s11). At the top the trunk stage also meets the rule, but it leaves one
 corner spacing fault in signoff's routing and spreads the flat clock skew
 to 103.1 ps (run t11), so the top's build does not take it. The top as
-committed, rebuilt on the new slice, misses setup by 0.6 ps at one
-endpoint, and flat hold at FF misses by 2.1 ps on probe inputs (run
-t11r). The section *After release 1.0* below gives the figures. No clean
-`make signoff` has run with these changes, so release 1.0 stands as
-above. The RTL is unchanged.
+committed, rebuilt on the new slice, missed setup by 0.6 ps at one
+endpoint, and flat hold at FF by 2.1 ps on probe inputs (run t11r). A
+timing ECO stage at the top now follows its detailed route; on the same
+route it gives setup +33.9 ps and flat hold +1.8 ps at FF (run t12e). The
+section *After release 1.0* below gives the figures. No clean `make
+signoff` has run with these changes, so release 1.0 stands as above. The
+RTL is unchanged.
 
 The RTL of both levels was frozen at commit `69bdcde`. At freeze the slice
 core is 120.74 x 120.96 um (die 125.06 x 125.28 um) at 53% starting
@@ -117,6 +119,15 @@ four-state reset, utilization and outline and the hand-off views' checks
 pass. Neither top build is clean, so release 1.0 stays the signed-off
 build.
 
+Run t12e (record *Top timing ECO*) takes run t11r's route through the top's
+new ECO stage at commit `970e361`: one cell swapped to SLVT, a hold cell in
+front of each of 133 probe pins under 15 ps of hold at FF, two hold
+buffers, 272 nets routed again with no marker. `signoff run --only
+parasitics,slack` then reads setup +33.9 ps at SS and hold +6.3 ps at FF,
+and flat timing reads setup +17.4 ps at SS, hold +1.8 ps at FF (probe
+inputs +2.5 ps) and skew 83.6 ps. Routing, drc, lvs and the other checks
+were not run on it.
+
 Open items:
 
 - The top's clock trunk rule. The rule report of the release run finds
@@ -136,12 +147,18 @@ Open items:
   two against an ICG's output (run t11c). The
   records *Clock trunk on its own layers*, *Clock trunk, fourth attempt*
   and *Clock trunk stage in the build* give the causes.
-- The top built on the slice with its trunk stage is not clean (run
-  t11r). Setup misses by 0.6 ps at SS on one top path from the `dma_ready`
-  port through two hold buffers, which `signoff/pending` lists, and flat
-  hold at FF misses by 2.1 ps on probe inputs into slice 4. The top's flow
-  has no ECO stage for the first, and the second needs a larger hold margin
-  on the slice's probe inputs.
+- The top's ECO stage has run only on run t11's route (run t12e), with
+  sign-off's slack and the flat timing checks; no whole run has read it.
+  Its probe hold cells leave the probe inputs 2.5 ps of flat hold at FF.
+- The port budgets count from the register that sdc.tcl finds nearest the
+  mean clock arrival when the constraints are read. Many registers stand
+  within a fraction of a picosecond of the mean, and their early arrivals
+  differ by up to 14 ps, so the input paths' slack moves with the pick: on
+  run t11's route, a session that read the constraints before the wires
+  read input hold 14 ps worse and setup 15 ps better than sign-off. The
+  ECO reads them after the wires; the top's other stages still read them
+  first. The slice's timing views also leave out the slice's own derates,
+  which the ECO's probe pin margin covers (record *Top timing ECO*).
 - The slice's trunk rule is met in the build, but no clean run has
   confirmed it, and the slice's margins are thin: setup +5.0 ps at SS and
   hold +1.8 ps at FF in run s11. The probe inputs' hold chains must cover
@@ -204,7 +221,7 @@ Other targets:
 | Target | What it builds or runs |
 |---|---|
 | `make` | both levels to GDS and the hand-off views of each level under `build/handoff`: GDS, netlist, SPEF for SS, TT and FF, SDC for `func` and `shift`, LEF, and Liberty for SS, TT and FF, as *Savory-COV hand-off* describes |
-| `make signoff` | everything that `make` builds, a whole `signoff run` of each level, then every own check (3 h 41 min in the release run; the slice's trunk stage adds about an hour) |
+| `make signoff` | everything that `make` builds, a whole `signoff run` of each level, then every own check (3 h 41 min in the release run; the slice's trunk stage adds about an hour); `SIGNOFF_FLAGS='--release --record'` makes both whole runs release runs that record their figures |
 | `make own-checks` | starting utilization and outline, rule reports, scan shift, Vt mix, flat timing with skew and insertion delay, IR sum, the four-state reset simulation and the checks of the hand-off views |
 | `make check-views`, `make views-bad` | the hand-off views read back against each level's layout and timing, and each of those checks on a damaged copy |
 | `make bench`, `make unit` | the testbench on the RTL, and the unit benches |
@@ -212,4 +229,5 @@ Other targets:
 | `make slice-route`, `make top-route` | each level through detailed routing |
 | `make slice-trunk` | the slice's clock trunk stage, which the ECO reads: the trunk routed again on its own layers with every other net held, the nets that stray below it routed again in their own windows, the markers repaired around it, a last route of every net and a last route of the strays |
 | `make top-trunk` | a trial of the same stage at the top, with the strays routed in groups and a last repair around the held trunk; no later stage reads it |
+| `make top-eco` | the top's timing ECO stage on its detailed route, which the final stage reads: setup and hold repaired on the routed SPEF, a hold cell in front of each slice probe pin under 15 ps at FF, and the touched nets routed again |
 | `make slice-eco` | the timing ECO stage on the slice's trunk stage, which `make` runs, which changes nothing when the routed timing is met, and after which any trunk net that its route took below M5 is routed again alone |
