@@ -116,7 +116,8 @@ $(eval $(call handoff_level,savory_cov))
 # Whole sign-off of both levels, then the project's own checks
 # The slice's run goes beside the top's build, which needs only the slice's views. Every part runs even
 # when an earlier one fails, and the target fails at the end. SIGNOFF_FLAGS passes more options to both
-# whole runs, for a release build '--release --record'.
+# whole runs: '--record' writes their figures to runs/signoff.csv. signoff refuses '--release' beside
+# '--record', so the release runs, which compare their figures with the record, follow by hand.
 SIGNOFF_FLAGS ?=
 
 signoff:

@@ -221,7 +221,7 @@ Other targets:
 | Target | What it builds or runs |
 |---|---|
 | `make` | both levels to GDS and the hand-off views of each level under `build/handoff`: GDS, netlist, SPEF for SS, TT and FF, SDC for `func` and `shift`, LEF, and Liberty for SS, TT and FF, as *Savory-COV hand-off* describes |
-| `make signoff` | everything that `make` builds, a whole `signoff run` of each level, then every own check (3 h 41 min in the release run; the slice's trunk stage adds about an hour); `SIGNOFF_FLAGS='--release --record'` makes both whole runs release runs that record their figures |
+| `make signoff` | everything that `make` builds, a whole `signoff run` of each level, then every own check (3 h 41 min in the release run; the slice's trunk stage adds about an hour); `SIGNOFF_FLAGS=--record` writes both whole runs' figures to `runs/signoff.csv`, after which `signoff run --release` of each level compares with them |
 | `make own-checks` | starting utilization and outline, rule reports, scan shift, Vt mix, flat timing with skew and insertion delay, IR sum, the four-state reset simulation and the checks of the hand-off views |
 | `make check-views`, `make views-bad` | the hand-off views read back against each level's layout and timing, and each of those checks on a damaged copy |
 | `make bench`, `make unit` | the testbench on the RTL, and the unit benches |
