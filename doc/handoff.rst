@@ -10,10 +10,12 @@ figures that the chip must meet when it places the block. The ports are
 described in *Savory-COV interface*, and the rest of the chip-level rules in
 *Savory-COV integration notes*.
 
-The figures below come from the release run of release 1.0, ``make
-signoff`` on a clean checkout of commit ``3c5d44a`` (run s10 for the slice,
-run t10 for the top, run record *Release run*), in which both levels read
-``SIGNOFF PASS`` in their whole and their release runs.
+The figures below come from release run 1.1, ``make signoff`` on a clean
+checkout (run s12 for the slice, run t13 for the top, run record *Release
+run 1.1*), in which both levels read ``SIGNOFF PASS`` in their whole and
+their release runs. The table of the top models' ``clk`` latencies is the
+one exception: it comes from run t10 of release 1.0 and was not measured
+again.
 
 Views
 -----
@@ -122,7 +124,7 @@ net.
 Integration requirements
 ------------------------
 
-Each requirement is given with its figure from runs s10 and t10.
+Each requirement is given with its figure from runs s12 and t13.
 
 ================================= =============================================================
 Requirement                       Figure
@@ -130,15 +132,15 @@ Requirement                       Figure
 Clock arrival at the block's      the fabric's launch and capture flops and the host DMA's
 registers, from the ``clk`` pin   flops must be clocked at the mean arrival of ``clk`` at the
                                   block's registers, from which every port budget counts:
-                                  499.1 ps at SS (latest register 533.3 ps) and 352.7 ps at FF
-                                  (latest 375.3 ps) over both levels' registers, from flat
-                                  timing; the top's own timing reads 480.8, 384.0 and 332.2 ps at SS, TT and FF
+                                  501.8 ps at SS (latest register 546.1 ps) and 354.4 ps at FF
+                                  (latest 386.0 ps) over both levels' registers, from flat
+                                  timing; the top's own timing reads 484.3, 385.7 and 333.1 ps at SS, TT and FF
 Bumps of each rail                a 30 um grid over the whole block, VSS half a pitch from VDD in
                                   both directions, each bump on a pad of at least 10 um over M9;
                                   the drop analysis feeds each pad at points 2 um apart along the
                                   M9 straps of its rail under it (the top's supply pins)
 Current of each slice             90.1 mW on the workload at TT, about 129 mA at 0.7 V
-Power of the block                726.0 mW on the workload at TT, the eight slices included
+Power of the block                726.1 mW on the workload at TT, the eight slices included
 Reserved M7 tracks                one in four, 0.256 um apart, 4,185 tracks, the first at
                                   x = 0.208 um; each is open over the whole block
 Minimum input delay of the probe  0 ps at the top's probe pins from the mean clock arrival at
@@ -148,14 +150,15 @@ ports                             the registers; the slice's probe pins assume -
                                   in run t7's flat timing)
 Reset lengths                     ``rst_n`` low for at least 24 ns and ``reg_rst_n`` for at least
                                   32 ns, with both clocks running
-Static drop                       slice 0.53% from its M6 pins (limit 0.75%); top 1.23% on VDD
+Static drop                       slice 0.53% from its M6 pins (limit 0.75%); top 1.24% on VDD
                                   and 1.31% on VSS from the bumps (limit 1.75%); 1.84%
                                   through both levels against 2.5%
 ================================= =============================================================
 
-Flat timing across both levels passes, with 5.0 ps of hold at FF (5.3 ps
-on the probe inputs) and a clock skew of 64.3 ps at SS against 100 ps. These
-figures come from the same release run.
+Flat timing across both levels passes, with 1.8 ps of hold at FF (2.5 ps
+on the probe inputs, behind the top ECO's hold cells at the slices' probe
+pins) and a clock skew of 83.6 ps at SS against 100 ps. These figures come
+from the same release run.
 
 What was not checked
 --------------------
@@ -166,7 +169,8 @@ check passed the top's SS and TT models with an earliest ``clk`` insertion
 that left out the slices' own latency (up to 135 ps), and failed the FF
 model on figures that came from no register. After that change, ``make
 check-views`` passes on runs s10 and t10: the pin checks of both levels,
-the reserved-track check, and all six timing models at SS, TT and FF.
+the reserved-track check, and all six timing models at SS, TT and FF. It
+passes on runs s12 and t13 as well.
 
 The timing check compares the models in the flow's mode only, in which
 ``scan_en`` is free, because the views are written in that mode. It compares

@@ -459,3 +459,25 @@ the runs that decided something are beside this table.
      - not run
      - 2,453.6 own (after the ECO)
      - ``024_top_eco.rst``
+   * - s12
+     - cov_slice
+     - 2330717 (slice stages), 54ecf42 (make signoff)
+     - release run 1.1: ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone; whole ``signoff run``: SIGNOFF PASS, 28 passed; ``--release``: SIGNOFF PASS, 29 passed
+     - +5.0
+     - 0
+     - +1.8 (FF, func and shift)
+     - 0
+     - 0 router markers, drc and lvs clean; trunk rule 0 segments
+     - 6,691.9
+     - ``025_release_1_1.rst``
+   * - t13
+     - savory_cov
+     - 54ecf42
+     - release run 1.1: synthesis to GDS with the top ECO, views, whole ``signoff run``: SIGNOFF PASS, 29 passed; ``--release``: SIGNOFF PASS, 30 passed; own checks pass but the top's rule report
+     - +33.9
+     - 0
+     - +6.3 (FF); flat +1.8 at FF, probe inputs +2.5
+     - 0
+     - 0 router markers, drc and lvs clean; trunk rule 587 segments (424.2 um) below M6
+     - 2,453.6 own
+     - ``025_release_1_1.rst``

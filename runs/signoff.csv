@@ -3,32 +3,32 @@ cov_slice,bench_cycles,11076
 cov_slice,bench_power_from_ns,1325
 cov_slice,bench_power_to_ns,2825
 cov_slice,bench_probe_bits_per_cycle,4096
-cov_slice,cell_area_um2,6690.47
+cov_slice,cell_area_um2,6691.94
 cov_slice,core_area_um2,14605.2
 cov_slice,die_area_um2,15668
 cov_slice,excepted_endpoints,0
 cov_slice,exceptions,2
-cov_slice,hold_slack_ns,0.004976
+cov_slice,hold_slack_ns,0.001806
 cov_slice,period_ns,1
-cov_slice,power_mw,90.1185
-cov_slice,setup_slack_ns,0.001902
+cov_slice,power_mw,90.127
+cov_slice,setup_slack_ns,0.005038
 cov_slice,synth_cells,38746
 cov_slice,timed_endpoints,36564
-cov_slice,wire_length_um,374606
+cov_slice,wire_length_um,374730
 savory_cov,bench_cycles,11076
 savory_cov,bench_power_from_ns,1325
 savory_cov,bench_power_to_ns,2825
 savory_cov,bench_probe_bits_per_cycle,4096
-savory_cov,cell_area_um2,2443.77
+savory_cov,cell_area_um2,2453.61
 savory_cov,core_area_um2,153053
 savory_cov,die_area_um2,153632
 savory_cov,excepted_endpoints,340
 savory_cov,exceptions,8
-savory_cov,hold_slack_ns,0.014675
+savory_cov,hold_slack_ns,0.006328
 savory_cov,max_delays_ns,1
 savory_cov,period_ns,1
-savory_cov,power_mw,726.028
-savory_cov,setup_slack_ns,0.009767
+savory_cov,power_mw,726.121
+savory_cov,setup_slack_ns,0.033938
 savory_cov,synth_cells,9031
 savory_cov,timed_endpoints,20798
-savory_cov,wire_length_um,249504
+savory_cov,wire_length_um,249384

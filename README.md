@@ -11,29 +11,22 @@ placed eight times in the top level `savory_cov`.
 
 ![Routed slice](doc/images/cov_slice_routed.png)
 
-This is **release 1.0**, built by `make signoff` from a clean checkout
-of commit `3c5d44a` (runs s10 and t10, record *Release run*). Both levels
-read `SIGNOFF PASS` in their whole `signoff run` and in
-`signoff run --release`: the slice `cov_slice`, and the top `savory_cov`
-with the eight slices merged. Flat timing through both levels, clock skew
-and insertion delay, the IR sum, scan shift, the Vt mix, utilization and
-outline, the four-state reset and the checks of the hand-off views pass as
-well. One own check is not met: the rule report finds clock trunk
-segments below their layers at both levels, and the release note
-*Savory-COV release 1.0* lists it with the other known limits.
+This is **release 1.1**, built by `make signoff` from a clean checkout
+with an empty build folder (runs s12 and t13, record *Release run 1.1*;
+the flow of commit `54ecf42`). Both levels read `SIGNOFF PASS` in their
+whole `signoff run` and in `signoff run --release`: the slice `cov_slice`,
+and the top `savory_cov` with the eight slices merged. Flat timing through
+both levels, clock skew and insertion delay, the IR sum, scan shift, the
+Vt mix, utilization and outline, the four-state reset and the checks of the
+hand-off views pass as well. The slice meets the clock trunk rule; the top
+does not (587 trunk segments below M6), and the release note *Savory-COV
+release 1.1* lists it with the other known limits.
 
-Since `3c5d44a` the slice's build includes the clock trunk stage. Built in
-place, the slice then meets the trunk rule and reads `SIGNOFF PASS` (run
-s11). At the top the trunk stage also meets the rule, but it leaves one
-corner spacing fault in signoff's routing and spreads the flat clock skew
-to 103.1 ps (run t11), so the top's build does not take it. The top as
-committed, rebuilt on the new slice, missed setup by 0.6 ps at one
-endpoint, and flat hold at FF by 2.1 ps on probe inputs (run t11r). A
-timing ECO stage at the top now follows its detailed route; on the same
-route it gives setup +33.9 ps and flat hold +1.8 ps at FF (run t12e). The
-section *After release 1.0* below gives the figures. No clean `make
-signoff` has run with these changes, so release 1.0 stands as above. The
-RTL is unchanged.
+Release 1.1 differs from release 1.0 (commit `3c5d44a`, runs s10 and t10)
+in its flow only: the slice's build routes the clock trunk again on its own
+layers after the detailed route (record *Clock trunk stage in the build*),
+and the top's build has a timing ECO stage after its detailed route
+(record *Top timing ECO*). The RTL is unchanged.
 
 The RTL of both levels was frozen at commit `69bdcde`. At freeze the slice
 core is 120.74 x 120.96 um (die 125.06 x 125.28 um) at 53% starting
@@ -54,132 +47,107 @@ design review, no fault found).
 
 ## Targets and results
 
-Figures come from the release run at commit `3c5d44a`: `make signoff` on
-a fresh clone with an empty build folder, run s10 for the slice and run t10
-for the top (run table and records in `runs/`). Runs s9b and t9, built in
-place from the same flow, gave the same figures. Slack is signoff's, at
+Figures come from the release run: `make signoff` on a fresh clone with an
+empty build folder, run s12 for the slice and run t13 for the top (run table
+and records in `runs/`, record *Release run 1.1*). Slack is signoff's, at
 the slow corner (SS) for setup and the fast corner (FF) for hold, with
-extracted parasitics, 5% OCV and the specification's uncertainty. The top is timed by the routed slice's
-Liberty views.
+extracted parasitics, 5% OCV and the specification's uncertainty. The top is
+timed by the routed slice's Liberty views.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Sign-off, slice | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed; `--release` 29 | whole `signoff run`, run s10 |
-| Sign-off, top | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed; `--release` 30 | whole `signoff run`, run t10 |
-| Clock `clk`, slice | 1.0 ns | setup +1.9 ps at SS | signoff `slack`, run s10 |
-| Clock `clk`, top | 1.0 ns | setup +9.8 ps at SS | signoff `slack`, run t10 |
-| Hold | 0 ps | slice +5.0 ps at FF in func and shift; top +14.7 ps at FF | signoff `slack`, runs s10, t10 |
-| Clock slew | 60 ps at TT | slice 41.5 ps; top 43.4 ps | signoff `clocks`, runs s10, t10 |
-| Slice clock tree | spread 50 ps, mean 280 ps at SS (the slice's own targets) | spread 37.6 ps, mean 186.3 ps at SS; 3,398 hold buffers at the tree stage | signoff `clocks`, run s10 |
-| Flat timing across both levels | no violation | setup +18.5 ps at SS and +155.7 ps at FF; hold +24.3 ps at SS and +5.0 ps at FF (probe inputs +5.3 ps) | `make check-flat-timing`, run t10 |
-| Clock skew through both levels | 100 ps | 64.3 ps at SS, 45.7 ps at FF | `make check-flat-timing`, run t10 |
-| Insertion delay through both levels | 600 ps | 533.3 ps at SS (mean 499.1 ps), 375.3 ps at FF | `make check-flat-timing`, run t10 |
-| Slice size | about 26,000 cells | 38,746 cells after synthesis, 44,087 in the final netlist | signoff `size`, run s10 |
-| Top's own size | about 12,000 cells | 9,031 after synthesis, 18,203 in the final netlist with port, clock and hold buffers | run t10 |
+| Sign-off, slice | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed; `--release` 29 | whole `signoff run`, run s12 |
+| Sign-off, top | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks passed; `--release` 30 | whole `signoff run`, run t13 |
+| Clock `clk`, slice | 1.0 ns | setup +5.0 ps at SS | signoff `slack`, run s12 |
+| Clock `clk`, top | 1.0 ns | setup +33.9 ps at SS | signoff `slack`, run t13 |
+| Hold | 0 ps | slice +1.8 ps at FF in func and shift; top +6.3 ps at FF | signoff `slack`, runs s12, t13 |
+| Clock slew | 60 ps at TT | slice 41.5 ps; top 42.7 ps | signoff `clocks`, runs s12, t13 |
+| Slice clock tree | spread 50 ps, mean 280 ps at SS (the slice's own targets) | spread 41.3 ps, mean 186.6 ps at SS; 3,398 hold buffers at the tree stage | signoff `clocks`, run s12 |
+| Flat timing across both levels | no violation | setup +17.4 ps at SS and +153.0 ps at FF; hold +20.5 ps at SS and +1.8 ps at FF (probe inputs +2.5 ps) | `make check-flat-timing`, run t13 |
+| Clock skew through both levels | 100 ps | 83.6 ps at SS, 62.6 ps at FF | `make check-flat-timing`, run t13 |
+| Insertion delay through both levels | 600 ps | 546.1 ps at SS (mean 501.8 ps), 386.0 ps at FF | `make check-flat-timing`, run t13 |
+| Slice size | about 26,000 cells | 38,746 cells after synthesis, 44,107 in the final netlist | signoff `size`, run s12 |
+| Top's own size | about 12,000 cells | 9,031 after synthesis, 18,372 in the final netlist with port, clock and hold buffers | run t13 |
 | Compaction width | 6 to 8 | 6 | `runs/001_compact_width.rst` |
-| Slice starting utilization | 53% | 52.39%, core 120.74 x 120.96 um | `make slice-check`, run s10 |
-| Top outline | about 8:1, channels at most 12 um | 1,071.6 x 143.4 um (7.47:1), channels 10.15 um | `make top-check`, run t10 |
+| Slice starting utilization | 53% | 52.39%, core 120.74 x 120.96 um | `make slice-check`, run s12 |
+| Top outline | about 8:1, channels at most 12 um | 1,071.6 x 143.4 um (7.47:1), channels 10.15 um | `make top-check`, run t13 |
 | Throughput | 4,096 probe bits per cycle | 4,096 | signoff `bench`, workload run |
 | Latency | 11 cycles for a fitting beat | every counter write at the eleventh edge | `test=latency`, unit bench `write_latency` |
 | Testbench on RTL and netlists | every run passes | 11 of 11 on the RTL; gate-level 22 of 22 at each level | signoff `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | slice 100% of lines and branches; top 99.7% of lines, 99.6% of branches | signoff `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | slice 28 of 30 and 20 of 20 with the latency run's lone beats (27 of 30 in run s10); top 28 of 30 and 18 of 20 (run t10) | signoff `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | slice 28 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | signoff `mutants`, runs s12, t13 |
 | Equivalence and RTL match | proved | pass at both levels, with scan held off | signoff `equiv`, `rtl` |
 | Crossings | every crossing listed | pass at both levels | signoff `crossings` |
 | Four-state reset | no unknown control output | pass | `make reset-xcheck` |
-| Scan shift | every chain shifts | pass on the final netlists: 4 chains of 2,069 flops in each slice, 34 chains at the top | `make check-scan`, run t10 |
-| SLVT share | at most 28% of cells | 6.68% slice, 6.42% top, 6.67% overall | `make check-vt`, run t10 |
-| Static IR drop | 0.75% slice, 1.75% top, 2.5% in all | slice 0.53%; top 1.23% VDD, 1.31% VSS; sum 1.84% | signoff `ir`, `make check-ir-sum` |
-| Power on the workload | none | slice 90.1 mW; top 726.0 mW with the eight slices | signoff `power` |
-| Routing | no router marker | 0 at both levels, each route run to the router's own end | runs s10, t10 |
-| Rule report | clean on each routed level | padding and reserved M7 tracks clean; trunk segments below their layers: slice 92 (180.3 um), top 501 (315.2 um) | `make slice-rules`, `make top-rule-report` |
+| Scan shift | every chain shifts | pass on the final netlists: 4 chains of 2,069 flops in each slice, 34 chains at the top | `make check-scan`, run t13 |
+| SLVT share | at most 28% of cells | 6.70% slice, 6.47% top, 6.69% overall | `make check-vt`, run t13 |
+| Static IR drop | 0.75% slice, 1.75% top, 2.5% in all | slice 0.53%; top 1.24% VDD, 1.31% VSS; sum 1.84% | signoff `ir`, `make check-ir-sum` |
+| Power on the workload | none | slice 90.1 mW; top 726.1 mW with the eight slices | signoff `power` |
+| Routing | no router marker | 0 at both levels, each route run to the router's own end | runs s12, t13 |
+| Rule report | clean on each routed level | slice clean (0 trunk segments below M5); top: padding and reserved M7 tracks clean, 587 trunk segments (424.2 um) below M6 | `make slice-rules`, `make top-rule-report` |
 | DRC | no class beyond a stock block's | clean at both levels | signoff `drc` |
 | LVS (pin tracing) | no open or short | clean at both levels | signoff `lvs` |
-| Hand-off views | each view read back against its layout | pins, reserved M7 tracks and the six timing models pass; the top's models give the `clk` insertion with the slices' own latency | `make check-views`, runs s10, t10, record *Top model clock insertion* |
+| Hand-off views | each view read back against its layout | pins, reserved M7 tracks and the six timing models pass; the top's models give the `clk` insertion with the slices' own latency | `make check-views`, runs s12, t13, record *Top model clock insertion* |
 
-### After release 1.0
-
-Runs s11, t11 and t11r were built in place, not from a clean checkout
-(record *Clock trunk stage in the build*). Run s11 takes the release run's
-routed slice through the slice's trunk stage, ECO and views at commit
-`cb5e477`. Run t11 rebuilds the top from synthesis on those views with the
-top's trunk stage (commit `dfb4499`), and run t11r takes the same route
-without the trunk stage, as commit `0dc7b60` builds the top.
-
-| Figure | Slice, run s11 | Top, run t11r (as committed) | Top, run t11 (trunk stage) |
-|---|---|---|---|
-| `signoff run` | whole: `SIGNOFF PASS`, 29 checks | slack, clocks, routing, lvs, parasitics: `slack` fails by 0.6 ps at one endpoint | whole: `SIGNOFF FAIL`, 28 checks pass; `routing` and `drc` fail on one M3 corner spacing fault between two trunk nets |
-| Setup at SS, hold at FF | +5.0 ps, +1.8 ps | -0.6 ps, +1.6 ps | +12.9 ps, +10.2 ps |
-| Rule report | clean, 0 trunk segments below M5 | 587 trunk segments below M6 | clean, 0 trunk segments below M6 |
-| Flat timing with run s11 | | hold -2.1 ps at FF on probe inputs; skew 83.6 ps at SS | setup and hold met; skew 103.1 ps at SS against 100 ps |
-| Trunk stage | 3,526 s at 4 threads | none | 3,379 s at 4 threads |
-
-With run t11 the IR sum is 1.84%, and scan shift, the Vt mix, the
-four-state reset, utilization and outline and the hand-off views' checks
-pass. Neither top build is clean, so release 1.0 stays the signed-off
-build.
-
-Run t12e (record *Top timing ECO*) takes run t11r's route through the top's
-new ECO stage at commit `970e361`: one cell swapped to SLVT, a hold cell in
-front of each of 133 probe pins under 15 ps of hold at FF, two hold
-buffers, 272 nets routed again with no marker. `signoff run --only
-parasitics,slack` then reads setup +33.9 ps at SS and hold +6.3 ps at FF,
-and flat timing reads setup +17.4 ps at SS, hold +1.8 ps at FF (probe
-inputs +2.5 ps) and skew 83.6 ps. Routing, drc, lvs and the other checks
-were not run on it.
+Release 1.0 read setup +1.9 ps (slice) and +9.8 ps (top) at SS, hold +5.0
+and +14.7 ps at FF, and flat skew 64.3 ps; the slice's trunk stage and the
+top's ECO moved these figures (records *Clock trunk stage in the build* and
+*Top timing ECO*). The top's trunk stage remains a trial that no build
+reads: in run t11 it met the rule but left one corner spacing fault and
+flat skew of 103.1 ps.
 
 Open items:
 
 - The top's clock trunk rule. The rule report of the release run finds
-  501 trunk segments (315.2 um) below M6 at the top, the detailed router's
+  587 trunk segments (424.2 um) below M6 at the top, the detailed router's
   jogs near the trunk's buffers and gates. Three attempts missed it: the
   trunk layers given to clock nets at global route (every run), a two-pass
   route that held the trunk as a special net (106 lvs shorts, run t6), and
   the held-net trunk stage of run s7-trunk, whose held wiring hid corner
-  spacing from the router. The trunk stage now reaches 0 segments at the
-  top, with the stray nets routed again in groups whose windows do not
-  meet and a last session around the held trunk (runs t9-trunk6 and t11),
-  but in run t11 one M3 corner spacing fault between two trunk nets remains,
-  and the stage's detours (the trunk's wire grew by 4.7%) put the latest
-  registers, the readout's entry flops, 21 ps later than in the release
-  run, for 103.1 ps of flat skew at SS. Holding the rest of the trunk grown by
-  the corner allowance in the last strays rounds cleared that fault but left
-  two against an ICG's output (run t11c). The
-  records *Clock trunk on its own layers*, *Clock trunk, fourth attempt*
-  and *Clock trunk stage in the build* give the causes.
-- The top's ECO stage has run only on run t11's route (run t12e), with
-  sign-off's slack and the flat timing checks; no whole run has read it.
-  Its probe hold cells leave the probe inputs 2.5 ps of flat hold at FF.
+  spacing from the router. The trunk stage reaches 0 segments at the top,
+  with the stray nets routed again in groups whose windows do not meet and
+  a last session around the held trunk (runs t9-trunk6 and t11), but in
+  run t11 one M3 corner spacing fault between two trunk nets remains, and
+  the stage's detours (the trunk's wire grew by 4.7%) put the latest
+  registers, the readout's entry flops, 21 ps later, for 103.1 ps of flat
+  skew at SS. Holding the rest of the trunk grown by the corner allowance
+  in the last strays rounds cleared that fault but left two against an
+  ICG's output (run t11c). The records *Clock trunk on its own layers*,
+  *Clock trunk, fourth attempt* and *Clock trunk stage in the build* give
+  the causes. `signoff/pending` lists it.
+- Thin margins. The slice has setup +5.0 ps at SS and hold +1.8 ps at FF;
+  the probe inputs keep 2.5 ps of flat hold at FF behind the top ECO's hold
+  cells. The probe inputs' hold chains must cover the top trunk's variation
+  at FF within the 250 ps that the slice has at SS, and a buffer takes 2.4
+  times as long at SS as at FF (record *Slice probe input hold window*).
 - The port budgets count from the register that sdc.tcl finds nearest the
   mean clock arrival when the constraints are read. Many registers stand
   within a fraction of a picosecond of the mean, and their early arrivals
   differ by up to 14 ps, so the input paths' slack moves with the pick: on
   run t11's route, a session that read the constraints before the wires
   read input hold 14 ps worse and setup 15 ps better than sign-off. The
-  ECO reads them after the wires; the top's other stages still read them
-  first. The slice's timing views also leave out the slice's own derates,
-  which the ECO's probe pin margin covers (record *Top timing ECO*).
-- The slice's trunk rule is met in the build, but no clean run has
-  confirmed it, and the slice's margins are thin: setup +5.0 ps at SS and
-  hold +1.8 ps at FF in run s11. The probe inputs' hold chains must cover
-  the top trunk's variation at FF within the 250 ps that the slice has at
-  SS, and a buffer takes 2.4 times as long at SS as at FF, so the window
-  leaves little margin (record *Slice probe input hold window*).
+  top's ECO reads them after the wires; the other stages of both levels
+  still read them first. The slice's timing views also leave out the
+  slice's own derates, which the ECO's probe pin margin covers (record
+  *Top timing ECO*).
 - The top's timing models are written by OpenSTA's `write_timing_model`,
   which leaves the slices' own clock latency out of the `clk` insertion.
   The model script rewrites those values from the latency with the slices'
   latency included, so it depends on the layout of the written file. It
   stops with an error if a value is not found.
-- The ECO stage changes cells: in run s11 it swapped 50 cells to SLVT,
+- The ECO stages change cells. The slice's swapped 50 cells to SLVT,
   upsized 5, added 25 hold buffers and routed 141 nets again with no
-  marker, after which one trunk net is routed again alone. Buffer removal
-  is left out of it, since it crashed in run s8. Until commit `cb5e477` its
-  extraction read the clock tree's leaf nets without some of their
-  resistors (their names matched their drivers'), so the release run's ECO
-  repaired a view that differs from signoff's.
+  marker, after which one trunk net is routed again alone; buffer removal
+  is left out of it, since it crashed in run s8. The top's swapped one cell
+  to SLVT, put 133 hold cells before probe pins, added 2 hold buffers and
+  routed 272 nets again with no marker.
+- The top's ECO script repeats 46 lines of the slice's (locking the
+  unchanged cells, taking the wires off the touched nets, routing again),
+  which `duplicates` lists; they are not yet one shared procedure.
 - The top's final stage reports its own timing on the placement's wire
-  estimate with both corners loaded, and reads -41.3 ps of hold at FF
-  where signoff's `slack` reads +14.7 ps. No check reads that report.
+  estimate with both corners loaded, and reads -39.7 ps of hold at FF in
+  the release run where signoff's `slack` reads +6.3 ps. No check reads
+  that report.
 
 ## Layout of the repository
 
@@ -214,14 +182,14 @@ This runs signoff's lock, design, bench, coverage and mutants checks, the
 slice's flow through placement with its gate checks and floorplan check,
 the top through placement on the placed slice's views with its own gate and
 floorplan checks, an early sign-off of each level, and the four-state reset
-simulation. It took 1,721 s (about 29 minutes) at commit `4c3fd60`.
+simulation. It took 1,712 s (about 29 minutes) at commit `040fc01`.
 
 Other targets:
 
 | Target | What it builds or runs |
 |---|---|
 | `make` | both levels to GDS and the hand-off views of each level under `build/handoff`: GDS, netlist, SPEF for SS, TT and FF, SDC for `func` and `shift`, LEF, and Liberty for SS, TT and FF, as *Savory-COV hand-off* describes |
-| `make signoff` | everything that `make` builds, a whole `signoff run` of each level, then every own check (3 h 41 min in the release run; the slice's trunk stage adds about an hour); `SIGNOFF_FLAGS=--record` writes both whole runs' figures to `runs/signoff.csv`, after which `signoff run --release` of each level compares with them |
+| `make signoff` | everything that `make` builds, a whole `signoff run` of each level, then every own check (about 4 h 40 min of work in release run 1.1, the slice's trunk stage an hour of it); `SIGNOFF_FLAGS=--record` writes both whole runs' figures to `runs/signoff.csv`, after which `signoff run --release` of each level compares with them |
 | `make own-checks` | starting utilization and outline, rule reports, scan shift, Vt mix, flat timing with skew and insertion delay, IR sum, the four-state reset simulation and the checks of the hand-off views |
 | `make check-views`, `make views-bad` | the hand-off views read back against each level's layout and timing, and each of those checks on a damaged copy |
 | `make bench`, `make unit` | the testbench on the RTL, and the unit benches |
