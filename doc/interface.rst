@@ -76,10 +76,11 @@ The register port uses a four-phase handshake on ``reg_clk``.
    ``reg_ack`` is low.
 
 Addresses below 0x0010 are answered in the ``reg_clk`` domain. All others are
-carried into the ``clk`` domain by the register bridge, take a few
-``reg_clk`` cycles more, and wait while the ``clk`` domain is in reset. A
-read of an address that holds no register returns 0, and a write to it is
-acknowledged and ignored.
+carried into the ``clk`` domain by the register bridge, and wait while the
+``clk`` domain is in reset. ``reg_ack`` rises within 5 ``reg_clk`` cycles of
+``reg_req`` for addresses below 0x0010, and within 10 for the others while
+the ``clk`` domain is out of reset. A read of an address that holds no
+register returns 0, and a write to it is acknowledged and ignored.
 
 Registers
 ---------
@@ -109,7 +110,10 @@ is 1 while the ``clk`` domain is in reset, as seen through a synchronizer.
 ``CLK_RESET_SEEN`` is set in every ``reg_clk`` cycle in which
 ``CLK_IN_RESET`` is 1 and is cleared by ``reg_rst_n`` or by writing 1 while
 ``CLK_IN_RESET`` is 0. A status event that is set in the cycle of a
-write-1-to-clear stays set.
+write-1-to-clear stays set. A ``clk`` reset that ends while ``reg_rst_n`` is
+low, or less than two ``reg_clk`` cycles after it rises, may not be
+recorded. ``STATUS`` bit 3 is high while a readout is in progress: from the
+cycle after its command is accepted through the cycle of its last transfer.
 
 ``WINDOW_OFFSET`` and ``WINDOW_LENGTH`` are copied at each accepted start,
 so a write during a run takes effect at the next run. Write the class
@@ -171,8 +175,8 @@ start while a readout is in progress        refused, ``START_REFUSED`` set, the 
 readout command while CLEAR, RUN or DRAIN   refused, ``READOUT_REFUSED`` set
 readout command in IDLE                     refused, ``READOUT_REFUSED`` set
 readout command during a readout            refused, ``READOUT_REFUSED`` set, the readout goes on
-start and readout command in one cycle      the readout is accepted, the start is refused with
-                                            ``START_REFUSED``
+start and readout command in one cycle      the start is refused with ``START_REFUSED``, and the readout is
+                                            accepted if it would be alone
 start in CLEAR, RUN or DRAIN                refused, ``START_REFUSED`` set, the run goes on
 start in STOPPED before a readout           accepted, the unread counts are lost
 stop in CLEAR                               the clear finishes, no beat counts, the run drains
@@ -188,9 +192,14 @@ register access while ``clk`` is in reset   waits, and is performed after the re
 access performed before a ``clk`` reset     acknowledged with the data it read; a write's effect is then
                                             cleared by the reset
 access that meets the start of ``rst_n``    performed either before the reset (as above) or after it ends,
-                                            never with torn data
-``rst_n`` during a readout                  the readout stops, ``dma_valid`` falls, the state is IDLE
+                                            never with torn data. An access requested after ``rst_n``
+                                            falls is performed after the reset ends.
+``rst_n`` during a readout                  the readout stops, ``dma_valid`` falls, the state is IDLE; a
+                                            word transferred before ``dma_valid`` falls is the right word
+                                            of the readout
 ``reg_rst_n`` during an access              the access is abandoned without ``reg_ack``. A write may or
-                                            may not have taken effect in the ``clk`` domain
+                                            may not have taken effect in the ``clk`` domain. A request
+                                            that is still high when ``reg_rst_n`` ends is served as a new
+                                            access.
 access in the first cycle after a reset     served normally, once the domain behind it is out of reset
 =========================================== ================================================================

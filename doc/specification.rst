@@ -86,16 +86,18 @@ STOPPED   the counters hold the run's final counts and can be read out
 ``run_start`` and ``run_stop`` are sampled in every cycle, and each cycle in
 which a pin is high is one request. The fabric drives them as one-cycle
 pulses. The pins pass a first flop, so a request sampled in cycle *c* is
-judged against the state in cycle *c* + 1.
+judged against the state in cycle *c* + 1. A request sampled before the
+third cycle after the one in which ``rst_n`` rises may be ignored.
 
 Start
 ~~~~~
 
 A start request in cycle *s0* is accepted when the state in cycle
 *s0* + 1 is IDLE or STOPPED, no readout is in progress, and no readout
-command reaches the run control in cycle *s0* + 1. Otherwise it is refused and sets
-``START_REFUSED``. An accepted start copies ``WINDOW_OFFSET`` and
-``WINDOW_LENGTH`` for the run, moves to CLEAR, and raises ``run_active`` and
+command reaches the run control in cycle *s0* + 1. Otherwise it is refused
+and sets ``START_REFUSED``. A readout is in progress from the cycle after
+its command is accepted through the cycle of its last transfer. An accepted
+start copies ``WINDOW_OFFSET`` and ``WINDOW_LENGTH`` for the run, moves to CLEAR, and raises ``run_active`` and
 ``run_busy`` in cycle *s0* + 2. The clear writes zeros into every word of
 every bank. Window step 0 is cycle *s0* + T\ :sub:`CLR`, with
 T\ :sub:`CLR` = 136, and the state is RUN from then on. T\ :sub:`CLR` is
@@ -135,9 +137,9 @@ Stop and drain
 
 A stop request in CLEAR or RUN ends the run. For a stop sampled in cycle
 *s* in RUN the state is DRAIN from cycle *s* + 2. In CLEAR the clear
-finishes first, and the state passes through RUN for one cycle at step 0,
-with the window shut, before DRAIN. A stop request in any other state is
-ignored.
+finishes first, and the state moves to DRAIN at step 0 with the window
+shut. ``run_active`` is then low no later than cycle
+max(*s* + 18, *s0* + 153). A stop request in any other state is ignored.
 
 Every slice reports ``sts_empty`` when it holds no counted beat and no event
 of a counted beat, from its input registers to the last bank write. Beats
@@ -152,7 +154,9 @@ earlier than cycle *s* + 15.
 every counted beat has been written. For a stop in RUN with traffic in which
 every beat fits (see *Slice pipeline*), ``run_active`` is low no later than
 cycle max(*t* + 18, *s* + 18), where *t* is the cycle in which the last
-counted beat was accepted.
+counted beat was accepted. With beats that hold, it is later by the extra
+cycles by which the last counted beat is late under *Latency*, and by its
+own extra cycles.
 
 Readout
 ~~~~~~~
@@ -173,7 +177,8 @@ STOPPED before that readout is accepted, and the unread counts are then
 lost.
 
 A readout and a start that reach the run control in the same cycle are
-decided by one arbiter: the readout is accepted and the start is refused.
+decided by one arbiter: the start is refused with ``START_REFUSED``, and
+the readout is accepted if it would be alone.
 
 Slice pipeline
 --------------
@@ -214,7 +219,9 @@ Holds
 
 A beat with more events than ``COMPACT_WIDTH`` takes
 ceil(*n* / ``COMPACT_WIDTH``) cycles in the packer, and events that share a
-bank leave dispatch in later cycles. Either holds the stages behind it.
+bank leave dispatch in later cycles: dispatch takes the packer's groups one
+at a time, each in as many cycles as it has events on its busiest bank.
+Either holds the stages behind it.
 Because ``probe_ready`` comes from a flop and the input flops sample the
 pins in every cycle, a hold that starts in cycle *c* still meets the beats
 accepted in cycles *c* and *c* + 1, so the input stage keeps two spare beats.
@@ -274,14 +281,16 @@ Reset            Minimum    Effect
 No port accepts a transfer while the logic behind it is in reset.
 ``probe_ready`` and ``dma_valid`` are low from no later than 6 cycles after
 ``rst_n`` falls until at least 2 cycles after it rises, and ``probe_ready``
-is high again within 10 cycles after ``rst_n`` rises. ``reg_ack`` is low from
-no later than three ``reg_clk`` cycles after ``reg_rst_n`` falls until it
-rises.
+is high again within 10 cycles after ``rst_n`` rises. ``run_active`` and
+``run_busy`` are low from no later than 6 cycles after ``rst_n`` falls until
+a start is accepted. ``reg_ack`` is low from no later than three
+``reg_clk`` cycles after ``reg_rst_n`` falls until it rises. An acknowledge
+given before then completes the access with its data.
 
 The bridge starts no access while the ``clk`` domain is in reset, and an
 access that the ``clk`` domain performed before its reset is acknowledged
-with the data it read. The register port's own status records every ``clk``
-reset (``RESET_STATUS``). The *Savory-COV interface* gives the outcome of
+with the data it read. The register port's own status records ``clk``
+resets (``RESET_STATUS``). The *Savory-COV interface* gives the outcome of
 each access that meets a reset.
 
 Timing budgets
