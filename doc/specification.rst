@@ -97,9 +97,9 @@ A start request in cycle *s0* is accepted when the state in cycle
 command reaches the run control in cycle *s0* + 1. Otherwise it is refused
 and sets ``START_REFUSED``. A readout is in progress from the cycle after
 its command is accepted through the cycle of its last transfer. An accepted
-start copies ``WINDOW_OFFSET`` and ``WINDOW_LENGTH`` for the run, moves to CLEAR, and raises ``run_active`` and
-``run_busy`` in cycle *s0* + 2. The clear writes zeros into every word of
-every bank. Window step 0 is cycle *s0* + T\ :sub:`CLR`, with
+start copies ``WINDOW_OFFSET`` and ``WINDOW_LENGTH`` for the run, moves to
+CLEAR, and raises ``run_active`` and ``run_busy`` in cycle *s0* + 2. The
+clear writes zeros into every word of every bank. Window step 0 is cycle *s0* + T\ :sub:`CLR`, with
 T\ :sub:`CLR` = 136, and the state is RUN from then on. T\ :sub:`CLR` is
 longer than the 128 clear cycles because the clear command reaches the
 slices over a register pipeline, and the last clear write must land before
