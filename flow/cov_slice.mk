@@ -287,6 +287,6 @@ slice-gate: $(SLICE_BUILD)/gplace.odb
 # Technology rules on the routed slice
 .PHONY: slice-rules
 slice-rules: $(SLICE_BUILD)/final.odb
-	RULE_DB=$(SLICE_BUILD)/final.odb $(SLICE_ENV) $(SLICE_OPENROAD) rules/rule_report.tcl \
+	RULE_DB=$(SLICE_BUILD)/final.odb RULE_RESERVED=layer RULE_KEY=slice-rules $(SLICE_ENV) $(SLICE_OPENROAD) rules/rule_report.tcl \
 	  -log $(SLICE_BUILD)/logs/rule_report.log > /dev/null || { tail -25 $(SLICE_BUILD)/logs/rule_report.log; exit 1; }
 	@grep "PASS\|FAIL\|rule_report" $(SLICE_BUILD)/logs/rule_report.log

@@ -41,10 +41,10 @@ OWN_PARASITICS := $(if $(filter early,$(OWN_SLICE_STAGE) $(OWN_TOP_STAGE)),estim
 OWN_BUILT_VIEWS := $(filter $(OWN_BUILD)/%,$(OWN_SLICE_NETLIST) $(OWN_TOP_NETLIST))
 
 .PHONY: own-checks check-scan check-vt check-flat-timing check-ir-sum own-checks-force
-.PHONY: check-views check-view-pins check-view-timing check-reserved-lef views-bad
+.PHONY: check-views check-view-pins check-view-timing check-reserved-lef views-bad rules-bad
 
 # Starting utilization and outline, rules on the routed levels, scan, Vt mix, flat timing, IR and reset
-OWN_CHECKS := slice-check top-check slice-rules top-rule-report check-scan check-vt check-flat-timing \
+OWN_CHECKS := slice-check top-check slice-rules top-rule-report rules-bad check-scan check-vt check-flat-timing \
 	check-ir-sum reset-xcheck check-views
 
 own-checks:
@@ -166,4 +166,43 @@ views-bad:
 	    [ $${PIPESTATUS[0]} -eq 0 ]; then \
 	  echo "FAIL views-bad: the Liberty check passed a clock insertion 20 ps early"; status=1; fi; \
 	[ $$status -eq 0 ] && echo "PASS views-bad: every view check failed on its damaged copy"; \
+	exit $$status
+
+# The rule report's reserved-track rule on a damaged copy of each routed level, which it must fail
+# The top's copy gets a wrong-way wire, a patch, a via, a supply strap and a pin on or beside a reserved track,
+# the slice's a signal wire and a strap on M7 (scripts/make_bad_rules.tcl). The copy's findings must be the
+# level's own and one for each damaged shape.
+OWN_BAD_RULES := $(OWN_BUILD)/rules_bad
+
+rules-bad: build/savory_cov/final.odb build/cov_slice/final.odb
+	@mkdir -p $(OWN_BAD_RULES)
+	@status=0; \
+	for level in savory_cov:tracks:top-rule-report:M6-M7:5 cov_slice:layer:slice-rules:M5-M6:2; do \
+	  IFS=: read name mode key layers expected <<< "$$level"; \
+	  BAD_SOURCE=build/$$name/final.odb BAD_DB=$(OWN_BAD_RULES)/$$name.odb BAD_MODE=$$mode \
+	    $(OWN_OPENROAD) scripts/make_bad_rules.tcl -log $(OWN_BAD_RULES)/$$name.make.log > /dev/null || \
+	    { echo "FAIL rules-bad: no damaged copy of $$name"; status=1; continue; }; \
+	  for copy in final bad; do \
+	    db=build/$$name/final.odb; [ $$copy = bad ] && db=$(OWN_BAD_RULES)/$$name.odb; \
+	    RULE_DB=$$db CLOCK_TRUNK_LAYERS=$$layers RULE_RESERVED=$$mode RULE_KEY=$$key \
+	      RULE_DETAILS=$(OWN_BAD_RULES)/$$name.$$copy.details $(OWN_OPENROAD) rules/rule_report.tcl \
+	      -log $(OWN_BAD_RULES)/$$name.$$copy.log > /dev/null; echo $$? > $(OWN_BAD_RULES)/$$name.$$copy.rc; \
+	  done; \
+	  if [ "$$(cat $(OWN_BAD_RULES)/$$name.bad.rc)" = 0 ] || \
+	      ! grep -q "^$$key:reserved_tracks *FAIL" $(OWN_BAD_RULES)/$$name.bad.log; then \
+	    echo "FAIL rules-bad: the reserved-track rule passed the damaged copy of $$name"; status=1; continue; \
+	  fi; \
+	  sort $(OWN_BAD_RULES)/$$name.final.details > $(OWN_BAD_RULES)/$$name.final.sorted; \
+	  sort $(OWN_BAD_RULES)/$$name.bad.details > $(OWN_BAD_RULES)/$$name.bad.sorted; \
+	  comm -13 $(OWN_BAD_RULES)/$$name.final.sorted $(OWN_BAD_RULES)/$$name.bad.sorted > $(OWN_BAD_RULES)/$$name.new; \
+	  lost=$$(comm -23 $(OWN_BAD_RULES)/$$name.final.sorted $(OWN_BAD_RULES)/$$name.bad.sorted | wc -l); \
+	  found=$$(grep -c "^$$key:reserved_tracks " $(OWN_BAD_RULES)/$$name.new); \
+	  if [ $$found -ne $$expected ] || [ $$(wc -l < $(OWN_BAD_RULES)/$$name.new) -ne $$expected ] || [ $$lost -ne 0 ]; then \
+	    echo "FAIL rules-bad: $$name: $$found new reserved-track findings, $$expected damaged shapes, $$lost findings lost"; \
+	    status=1; continue; \
+	  fi; \
+	  echo "rules-bad: $$name: the $$expected damaged shapes found, beside the level's own findings"; \
+	  sed 's/^/  /' $(OWN_BAD_RULES)/$$name.new; \
+	done; \
+	[ $$status -eq 0 ] && echo "PASS rules-bad: the reserved-track rule found every damaged shape at both levels"; \
 	exit $$status

@@ -267,9 +267,11 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/gds.log; rm -f $@; exit 1; }
 
-# Technology rule report of the routed top
+# Technology rule report of the routed top, after the ECO and the fill: padding, the clock trunk and the
+# reserved M7 tracks, each rule under its own key in signoff/pending
 top-rule-report: $(TOP_BUILD)/final.odb
-	RULE_DB=$(TOP_BUILD)/final.odb CLOCK_TRUNK_LAYERS=M6-M7 $(TOP_OPENROAD) rules/rule_report.tcl
+	RULE_DB=$(TOP_BUILD)/final.odb CLOCK_TRUNK_LAYERS=M6-M7 RULE_RESERVED=tracks RULE_KEY=top-rule-report \
+	  $(TOP_OPENROAD) rules/rule_report.tcl
 
 # Pictures of the final top: the whole die, and the centre of the strip where the run control and the clk pin sit
 top-final-image: $(TOP_BUILD)/final.png

@@ -22,6 +22,7 @@ if {[llength $missing]} {
 
 # Read the M7 shapes of the abstract, pins and obstructions alike, in the database's coordinates
 read_db $database
+source [file join [file dirname [info script]] .. rules reserved_gaps.tcl]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -49,12 +50,7 @@ result [expr {$size eq [list [$die dx] [$die dy]]}] outline "LEF size [lmap valu
 set m7 [$tech findLayer M7]
 set pitch [$m7 getPitchX]
 set tracks [lsort -integer -unique [[$block findTrackGrid $m7] getGridX]]
-set reserved {}
-for {set i 1} {$i < [llength $tracks]} {incr i} {
-  for {set x [expr {[lindex $tracks [expr {$i - 1}]] + $pitch}]} {$x < [lindex $tracks $i]} {incr x $pitch} {
-    lappend reserved $x
-  }
-}
+set reserved [reserved_m7_gaps]
 set kept [llength $tracks]
 set total [expr {$kept + [llength $reserved]}]
 set steps [lsort -unique [lmap a [lrange $reserved 0 end-1] b [lrange $reserved 1 end] {expr {$b - $a}}]]

@@ -237,14 +237,8 @@ verdict "signal pins and wires on M1 to M7" $problems
 set m7 [$tech findLayer M7]
 set pitch [$m7 getPitchX]
 set tracks [lsort -integer [[$block findTrackGrid $m7] getGridX]]
-set reserved {}
-for {set i 1} {$i < [llength $tracks]} {incr i} {
-  set low [lindex $tracks [expr {$i - 1}]]
-  set high [lindex $tracks $i]
-  for {set x [expr {$low + $pitch}]} {$x < $high} {incr x $pitch} {
-    lappend reserved $x
-  }
-}
+source [file join [file dirname [info script]] .. rules reserved_gaps.tcl]
+set reserved [reserved_m7_gaps]
 set problems {}
 set expected [expr {[llength $tracks] / 3}]
 if {[llength $reserved] < $expected - 2 || [llength $reserved] > $expected + 2} {

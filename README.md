@@ -84,10 +84,10 @@ timed by the routed slice's Liberty views.
 | Static IR drop | 0.75% slice, 1.75% top, 2.5% in all | slice 0.53%; top 1.24% VDD, 1.31% VSS; sum 1.84% | signoff `ir`, `make check-ir-sum` |
 | Power on the workload | none | slice 90.1 mW; top 726.1 mW with the eight slices | signoff `power` |
 | Routing | no router marker | 0 at both levels, each route run to the router's own end | runs s12, t13 |
-| Rule report | clean on each routed level | slice clean (0 trunk segments below M5); top: padding and reserved M7 tracks clean, 587 trunk segments (424.2 um) below M6 | `make slice-rules`, `make top-rule-report` |
+| Rule report | clean on each routed level | slice clean (0 trunk segments below M5); top: padding clean, 587 trunk segments (424.2 um) below M6; the reserved M7 track rule was not part of the report of release 1.1 and is not yet measured on the routed top | `make slice-rules`, `make top-rule-report` |
 | DRC | no class beyond a stock block's | clean at both levels | signoff `drc` |
 | LVS (pin tracing) | no open or short | clean at both levels | signoff `lvs` |
-| Hand-off views | each view read back against its layout | pins, reserved M7 tracks and the six timing models pass; the top's models give the `clk` insertion with the slices' own latency | `make check-views`, runs s12, t13, record *Top model clock insertion* |
+| Hand-off views | each view read back against its layout | pins, the abstract's open lanes over the reserved M7 tracks and the six timing models pass; the top's models give the `clk` insertion with the slices' own latency | `make check-views`, runs s12, t13, record *Top model clock insertion* |
 
 Release 1.0 read setup +1.9 ps (slice) and +9.8 ps (top) at SS, hold +5.0
 and +14.7 ps at FF, and flat skew 64.3 ps; the slice's trunk stage and the
