@@ -57,7 +57,8 @@ with the slice's models. Output delays are tables against the load.
 The top's abstract covers M1 to M6, M8 and M9 over the whole block. On M7 it
 leaves a lane of 0.096 um open on each reserved track (a minimum M7 wire with
 its spacing on both sides) from the south edge to the north edge, and covers
-the rest. Its supply pins are squares on the M9 straps, as wide as a strap,
+the rest. The rule report reads the routed top's own M7 shapes, vias and
+patches included, and finds none in a lane (run t14). Its supply pins are squares on the M9 straps, as wide as a strap,
 one at each feed point of the drop analysis. The slice's abstract covers M1 to
 M6 and brings out its M6 supply straps as pins.
 

@@ -69,7 +69,12 @@ levels (setup +17.4 ps at SS, hold +1.8 ps at FF, the probe inputs +2.5
 ps), clock skew 83.6 ps and insertion delay 546.1 ps at SS through both
 levels, an IR sum of 1.84%, scan shift through all 34 chains, 6.69% SLVT
 cells, the four-state reset, the outline and utilization, the slice's rule
-report, and the checks of the hand-off views.
+report, and the checks of the hand-off views. The rule report's
+reserved-track rule, which the report of this release did not have, passes
+on a second build of the same flow from an empty build folder (runs s13
+and t14, record *Reserved M7 tracks on the routed top*): no M7 shape of the
+routed top comes within 0.048 um of a reserved track's centre (0 of
+375,175), and the slice holds no M7 shape.
 
 Known limits
 ------------

@@ -437,5 +437,6 @@ top                               um) below M6                 makes near the tr
 
 The slice meets the rule since its build routes the trunk again on M5 and
 M6 after the detailed route (at release 1.0 it had 92 segments below M5).
+The reserved M7 tracks and the padding rule are met at both levels.
 The README lists the attempts at the top's rule, and *Savory-COV release
 1.1* the other known limits of the release.

@@ -50,7 +50,9 @@ padding                 pass (618 violations before the padding rule
                         was applied in the tree and routing stages)
 clock trunk below M6    fail, 2,214 segments, 1,037 um on 285 trunk
                         nets, short M4 and M5 jogs along the M6 runs
-reserved M7 tracks      pass, no signal wire or pin on a reserved track
+reserved M7 tracks      not measured: the report had no reserved-track
+                        rule until run t14 (record *Reserved M7 tracks
+                        on the routed top*)
 ======================= ============================================
 
 A first sign-off run of the top (``--only timing,layout,logic``) gave:

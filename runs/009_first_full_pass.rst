@@ -90,7 +90,8 @@ top outline and channels       pass    7.47:1, channels at most 12 um, 9 of 9 ch
 slice rule report              fail    padding clean, 224 trunk segments (288 um) below
                                        M5 on 382 trunk nets
 top rule report                fail    padding clean, 463 trunk segments (254 um) below
-                                       M6 on 313 trunk nets; reserved M7 tracks clean
+                                       M6 on 313 trunk nets; the report had no
+                                       reserved-track rule then
 scan shift                     pass    4 slice chains of 2,055 flops, 34 top chains
 Vt mix                         pass    8.76% SLVT slice, 5.87% top, 8.63% overall
 four-state reset               pass

@@ -87,7 +87,8 @@ Slice utilization, outline      yes  52.39%, core 120.74 x 120.96 um
 Top outline, channels           yes  1,071.6 x 143.4 um
 Slice rule report               yes  0 trunk segments below M5 on 84 trunk nets
 Top rule report                 no   587 trunk segments (424.2 um) below M6 on 278
-                                     trunk nets; padding and reserved M7 tracks clean
+                                     trunk nets; padding clean; the report had no
+                                     reserved-track rule then
 Scan shift                      yes  4 chains of 2,069 flops a slice, 34 at the top
 Vt mix                          yes  6.70% slice, 6.47% top, 6.69% overall
 Flat timing, SS                 yes  setup +17.4 ps, hold +20.5 ps
@@ -151,7 +152,8 @@ Not checked
   CI trial, so its stage times are those of a loaded machine; the second
   attempt ran alone.
 - The top's trunk stage is not part of the build, so the top's rule report
-  fails as listed; the top's rule report's other items (padding, reserved
-  M7 tracks) pass.
+  fails as listed; its padding rule passes. The report had no reserved-track
+  rule; runs s13 and t14 measure it on a second build of this flow (record
+  *Reserved M7 tracks on the routed top*).
 - The layout pictures of the top were drawn from the run's ``final.def``
   with ``flow/savory_cov/image.py`` outside the make target.

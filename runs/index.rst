@@ -481,3 +481,36 @@ the runs that decided something are beside this table.
      - 0 router markers, drc and lvs clean; trunk rule 587 segments (424.2 um) below M6
      - 2,453.6 own
      - ``025_release_1_1.rst``
+   * - s13
+     - cov_slice
+     - 7847090 (flow); 7e2d37e (rule report)
+     - second build of release 1.1's flow from an empty build folder: ``make signoff SIGNOFF_FLAGS=--record``; whole ``signoff run``: SIGNOFF PASS, 28 passed; ``--release``: SIGNOFF PASS, 29 passed; rule report clean, no M7 shape
+     - +5.0
+     - 0
+     - +1.8 (FF, func and shift)
+     - 0
+     - 0 router markers, drc and lvs clean; trunk rule 0 segments
+     - 6,691.9
+     - ``026_reserved_tracks.rst``
+   * - t14
+     - savory_cov
+     - 7847090 (flow); 7e2d37e (rule report)
+     - second build of release 1.1's flow, synthesis to GDS with the top ECO, views, whole ``signoff run``: SIGNOFF PASS, 29 passed; reserved M7 tracks clean on ``route.odb`` and ``final.odb`` (0 of 375,175 M7 shapes within 0.048 um of a reserved track)
+     - +33.9
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0 router markers; trunk rule 587 segments (424.2 um) below M6
+     - 2,453.6 own
+     - ``026_reserved_tracks.rst``
+   * - t14b
+     - savory_cov
+     - 7847090 with a trial keep-out
+     - run t14's global route, detailed route, ECO and final with a minimum-width M7 obstruction on every reserved track, taken off in the final stage; final DEF the same as run t14's; not kept
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router markers; reserved M7 tracks clean
+     - 2,453.6 own
+     - ``026_reserved_tracks.rst``

@@ -22,6 +22,13 @@ hand-off views pass as well. The slice meets the clock trunk rule; the top
 does not (587 trunk segments below M6), and the release note *Savory-COV
 release 1.1* lists it with the other known limits.
 
+The rule report reads the reserved M7 track rule on each level's final
+database since commit `7e2d37e`; the report of release 1.1 did not have it.
+Runs s13 and t14, a second build of release 1.1's flow from an empty build
+folder (record *Reserved M7 tracks on the routed top*), measure it clean: no
+M7 shape of the routed top comes within the layer's spacing of a reserved
+track (0 of 375,175 shapes), and the slice holds no M7 shape.
+
 Release 1.1 differs from release 1.0 (commit `3c5d44a`, runs s10 and t10)
 in its flow only: the slice's build routes the clock trunk again on its own
 layers after the detailed route (record *Clock trunk stage in the build*),
@@ -49,7 +56,11 @@ design review, no fault found).
 
 Figures come from the release run: `make signoff` on a fresh clone with an
 empty build folder, run s12 for the slice and run t13 for the top (run table
-and records in `runs/`, record *Release run 1.1*). Slack is signoff's, at
+and records in `runs/`, record *Release run 1.1*). A second build of the
+same flow from an empty build folder, runs s13 and t14 (commit `7847090`'s
+stages, with the rule report and own checks of commit `7e2d37e`), gave every
+one of these figures again, both levels' `--release` runs included, and
+measured the reserved M7 track rule. Slack is signoff's, at
 the slow corner (SS) for setup and the fast corner (FF) for hold, with
 extracted parasitics, 5% OCV and the specification's uncertainty. The top is
 timed by the routed slice's Liberty views.
@@ -84,7 +95,7 @@ timed by the routed slice's Liberty views.
 | Static IR drop | 0.75% slice, 1.75% top, 2.5% in all | slice 0.53%; top 1.24% VDD, 1.31% VSS; sum 1.84% | signoff `ir`, `make check-ir-sum` |
 | Power on the workload | none | slice 90.1 mW; top 726.1 mW with the eight slices | signoff `power` |
 | Routing | no router marker | 0 at both levels, each route run to the router's own end | runs s12, t13 |
-| Rule report | clean on each routed level | slice clean (0 trunk segments below M5); top: padding clean, 587 trunk segments (424.2 um) below M6; the reserved M7 track rule was not part of the report of release 1.1 and is not yet measured on the routed top | `make slice-rules`, `make top-rule-report` |
+| Rule report | clean on each routed level | slice clean (0 trunk segments below M5, no M7 shape); top: padding clean, reserved M7 tracks clean (0 of 375,175 M7 shapes within 0.048 um of the 4,185 reserved tracks), 587 trunk segments (424.2 um) below M6 | `make slice-rules`, `make top-rule-report` on the final databases, runs s13, t14 |
 | DRC | no class beyond a stock block's | clean at both levels | signoff `drc` |
 | LVS (pin tracing) | no open or short | clean at both levels | signoff `lvs` |
 | Hand-off views | each view read back against its layout | pins, the abstract's open lanes over the reserved M7 tracks and the six timing models pass; the top's models give the `clk` insertion with the slices' own latency | `make check-views`, runs s12, t13, record *Top model clock insertion* |
@@ -114,7 +125,8 @@ Open items:
   in the last strays rounds cleared that fault but left two against an
   ICG's output (run t11c). The records *Clock trunk on its own layers*,
   *Clock trunk, fourth attempt* and *Clock trunk stage in the build* give
-  the causes. `signoff/pending` lists it.
+  the causes. `signoff/pending` lists it under `top-rule-report:clock_trunk`,
+  a key that covers the trunk rule alone.
 - Thin margins. The slice has setup +5.0 ps at SS and hold +1.8 ps at FF;
   the probe inputs keep 2.5 ps of flat hold at FF behind the top ECO's hold
   cells. The probe inputs' hold chains must cover the top trunk's variation
@@ -182,15 +194,17 @@ This runs signoff's lock, design, bench, coverage and mutants checks, the
 slice's flow through placement with its gate checks and floorplan check,
 the top through placement on the placed slice's views with its own gate and
 floorplan checks, an early sign-off of each level, and the four-state reset
-simulation. It took 1,712 s (about 29 minutes) at commit `040fc01`.
+simulation. It took 1,802 s (about 30 minutes) at commit `7e2d37e`.
 
 Other targets:
 
 | Target | What it builds or runs |
 |---|---|
 | `make` | both levels to GDS and the hand-off views of each level under `build/handoff`: GDS, netlist, SPEF for SS, TT and FF, SDC for `func` and `shift`, LEF, and Liberty for SS, TT and FF, as *Savory-COV hand-off* describes |
-| `make signoff` | everything that `make` builds, a whole `signoff run` of each level, then every own check (about 4 h 40 min of work in release run 1.1, the slice's trunk stage an hour of it); `SIGNOFF_FLAGS=--record` writes both whole runs' figures to `runs/signoff.csv`, after which `signoff run --release` of each level compares with them |
-| `make own-checks` | starting utilization and outline, rule reports, scan shift, Vt mix, flat timing with skew and insertion delay, IR sum, the four-state reset simulation and the checks of the hand-off views |
+| `make signoff` | everything that `make` builds, a whole `signoff run` of each level, then every own check (about 4 h 40 min of work in release run 1.1 and 4 h 30 min in runs s13 and t14, the slice's trunk stage an hour of it); `SIGNOFF_FLAGS=--record` writes both whole runs' figures to `runs/signoff.csv`, after which `signoff run --release` of each level compares with them |
+| `make own-checks` | starting utilization and outline, the rule report of each level's final database and `make rules-bad`, scan shift, Vt mix, flat timing with skew and insertion delay, IR sum, the four-state reset simulation and the checks of the hand-off views |
+| `make slice-rules`, `make top-rule-report` | the rule report of each level's final database: padding, the clock trunk on its layers, and the reserved M7 tracks (at the top no M7 shape within the layer's spacing of one; in the slice no M7 shape), each rule with its own result and `signoff/pending` key |
+| `make rules-bad` | the rule report on a damaged copy of each level, with a wrong-way wire, a patch, a via, a strap and a pin on or beside a reserved M7 track at the top and two M7 shapes in the slice; it must find each of them |
 | `make check-views`, `make views-bad` | the hand-off views read back against each level's layout and timing, and each of those checks on a damaged copy |
 | `make bench`, `make unit` | the testbench on the RTL, and the unit benches |
 | `make slice-place`, `make top-place` | each level through placement |
