@@ -26,8 +26,9 @@ The rule report reads the reserved M7 track rule on each level's final
 database since commit `7e2d37e`; the report of release 1.1 did not have it.
 Runs s13 and t14, a second build of release 1.1's flow from an empty build
 folder (record *Reserved M7 tracks on the routed top*), measure it clean: no
-M7 shape of the routed top comes within the layer's spacing of a reserved
-track (0 of 375,175 shapes), and the slice holds no M7 shape.
+M7 shape of the routed top, vias and patches included, comes closer than
+the layer's spacing to a minimum-width wire on a reserved track (0 of
+375,175 shapes), and the slice holds no M7 shape.
 
 Release 1.1 differs from release 1.0 (commit `3c5d44a`, runs s10 and t10)
 in its flow only: the slice's build routes the clock trunk again on its own
