@@ -195,7 +195,8 @@ This runs signoff's lock, design, bench, coverage and mutants checks, the
 slice's flow through placement with its gate checks and floorplan check,
 the top through placement on the placed slice's views with its own gate and
 floorplan checks, an early sign-off of each level, and the four-state reset
-simulation. It took 1,802 s (about 30 minutes) at commit `7e2d37e`.
+simulation. A clean clone took 1,802 s (about 30 minutes) at commit
+`7e2d37e` and 2,949 s at commit `abac2ec`, whose documents alone differ.
 
 Other targets:
 
