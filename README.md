@@ -196,7 +196,8 @@ slice's flow through placement with its gate checks and floorplan check,
 the top through placement on the placed slice's views with its own gate and
 floorplan checks, an early sign-off of each level, and the four-state reset
 simulation. A clean clone took 1,802 s (about 30 minutes) at commit
-`7e2d37e` and 2,949 s at commit `abac2ec`, whose documents alone differ.
+`7e2d37e` and 2,949 s at commit `abac2ec`, which changes documents and the
+text of a pending row.
 
 Other targets:
 
