@@ -77,6 +77,10 @@ The other rules of the top's report read as in release 1.1: padding clean,
 587 clock trunk segments (424.21 um) below M6 on 278 trunk nets, 0 trunk
 nets without wires. The slice's report is clean.
 
+Limits of the rule: it judges the layer's plain spacing from a
+minimum-width wire on the track, not end-of-line or width-table spacing
+against such a wire, and it reads the final database, not the merged GDS.
+
 Sign-off and own checks of the build
 ------------------------------------
 

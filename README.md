@@ -157,6 +157,11 @@ Open items:
 - The top's ECO script repeats 46 lines of the slice's (locking the
   unchanged cells, taking the wires off the touched nets, routing again),
   which `duplicates` lists; they are not yet one shared procedure.
+- The reserved-track rule judges each M7 shape against the layer's plain
+  spacing from a minimum-width wire on a reserved track; it does not judge
+  end-of-line or width-table spacing against such a wire, and it reads the
+  final database, not the merged GDS. In the slice it asks for no M7 shape
+  at all, which holds while the slice routes below M7.
 - The top's final stage reports its own timing on the placement's wire
   estimate with both corners loaded, and reads -39.7 ps of hold at FF in
   the release run where signoff's `slack` reads +6.3 ps. No check reads
