@@ -69,12 +69,17 @@ $(SLICE_BUILD)/stamps/synth: slice-force
 	@test -n "$(SLICE_RTL_FILES)" || { echo "no RTL files for cov_slice"; exit 1; }
 	$(call slice_stamp,synth,$(SLICE_RTL_FILES) $(SLICE_FLOW)/config.mk constraints/cov_slice.sdc,$(patsubst $(CURDIR)/%,%,$(SLICE_RTL_FILES)) $(SLICE_DONT_USE))
 
+# The flow's clean and synthesis in two runs of make: given as two goals to a parallel make, they run in
+# no set order, and the clean can delete what synthesis has just written.
+SLICE_ORFS_ARGS = DESIGN_CONFIG=$(abspath $(SLICE_FLOW)/config.mk) WORK_HOME=$(abspath $(SLICE_BUILD)/orfs) \
+	NUM_CORES=$(SLICE_THREADS) SLICE_RTL_FILES="$(SLICE_RTL_FILES)" \
+	DONT_USE_CELLS="$(SLICE_DONT_USE)"
+
 $(SLICE_BUILD)/synth.v: $(SLICE_BUILD)/stamps/synth
 	@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(SLICE_FLOW)/config.mk) \
-	  WORK_HOME=$(abspath $(SLICE_BUILD)/orfs) NUM_CORES=$(SLICE_THREADS) \
-	  SLICE_RTL_FILES="$(SLICE_RTL_FILES)" DONT_USE_CELLS="$(SLICE_DONT_USE)" clean_synth synth \
-	  > $(SLICE_BUILD)/logs/synth.log 2>&1
+	$(MAKE) -f $(FLOW_HOME)/Makefile $(SLICE_ORFS_ARGS) clean_synth > $(SLICE_BUILD)/logs/synth.log 2>&1
+	$(MAKE) -f $(FLOW_HOME)/Makefile $(SLICE_ORFS_ARGS) synth \
+	  >> $(SLICE_BUILD)/logs/synth.log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/synth.log; exit 1; }
 	cp $(SLICE_BUILD)/orfs/results/asap7/cov_slice/base/1_2_yosys.v $@
 	cp $(SLICE_BUILD)/orfs/reports/asap7/cov_slice/base/synth_stat.txt $(SLICE_BUILD)/reports/synth_stat.txt
 	$(SLICE_ENV) $(SLICE_OPENROAD) $(SLICE_FLOW)/synth_report.tcl -log $(SLICE_BUILD)/logs/synth_report.log > /dev/null

@@ -81,13 +81,17 @@ top-place: $(TOP_BUILD)/place.odb
 $(TOP_BUILD)/stamps/synth: top-force
 	$(call top_stamp,synth,$(TOP_RTL_FILES) $(TOP_FLOW)/config.mk $(TOP_FLOW)/strip_check.tcl constraints/savory_cov.sdc $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS),$(patsubst $(CURDIR)/%,%,$(TOP_RTL_FILES)) $(TOP_DONT_USE))
 
+# The flow's clean and synthesis in two runs of make: given as two goals to a parallel make, they run in
+# no set order, and the clean can delete what synthesis has just written.
+TOP_ORFS_ARGS = DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) WORK_HOME=$(abspath $(TOP_BUILD)/orfs) \
+	NUM_CORES=$(TOP_THREADS) TOP_RTL_FILES="$(TOP_RTL_FILES)" TOP_SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
+	TOP_SLICE_LIB=$(abspath $(TOP_SLICE_LIB_SS)) DONT_USE_CELLS="$(TOP_DONT_USE)"
+
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
-	  WORK_HOME=$(abspath $(TOP_BUILD)/orfs) NUM_CORES=$(TOP_THREADS) \
-	  TOP_RTL_FILES="$(TOP_RTL_FILES)" TOP_SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
-	  TOP_SLICE_LIB=$(abspath $(TOP_SLICE_LIB_SS)) DONT_USE_CELLS="$(TOP_DONT_USE)" clean_synth synth \
-	  > $(TOP_BUILD)/logs/synth.log 2>&1
+	$(MAKE) -f $(FLOW_HOME)/Makefile $(TOP_ORFS_ARGS) clean_synth > $(TOP_BUILD)/logs/synth.log 2>&1
+	$(MAKE) -f $(FLOW_HOME)/Makefile $(TOP_ORFS_ARGS) synth \
+	  >> $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/synth.log; exit 1; }
 	cp $(TOP_BUILD)/orfs/results/asap7/savory_cov/base/1_2_yosys.v $@
 	cp $(TOP_BUILD)/orfs/reports/asap7/savory_cov/base/synth_stat.txt $(TOP_BUILD)/reports/synth_stat.txt
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/synth_report.tcl -log $(TOP_BUILD)/logs/synth_report.log > /dev/null
