@@ -13,9 +13,10 @@ described in *Savory-COV interface*, and the rest of the chip-level rules in
 The figures below come from release run 1.1, ``make signoff`` on a clean
 checkout (run s12 for the slice, run t13 for the top, run record *Release
 run 1.1*), in which both levels read ``SIGNOFF PASS`` in their whole and
-their release runs. The table of the top models' ``clk`` latencies is the
-one exception: it comes from run t10 of release 1.0 and was not measured
-again.
+their release runs. The table of the top models' ``clk`` latencies comes
+from run t14, a second build of release 1.1's flow from an empty build
+folder (run record *Reserved M7 tracks on the routed top*), whose models the
+views check read.
 
 Views
 -----
@@ -105,15 +106,15 @@ its place. Note that ``report_clock_latency`` must be given
 ``-include_internal_latency`` here: without it, OpenSTA compares each sink's
 whole latency against the part outside the slice of the sink kept so far,
 and the latest latency it reports at FF is a slice pin at 209.3 ps, not a
-register. The top's models of run t10 give these latencies of
+register. The top's models of run t14 give these latencies of
 ``clk``, each within 0.1 ps of the check's own figure.
 
 ============ =============== =============== =============== ===============
 ``clk``      Earliest rise   Earliest fall   Latest rise     Latest fall
 ============ =============== =============== =============== ===============
-SS           401.8 ps        433.5 ps        496.6 ps        534.5 ps
-TT           329.8 ps        353.1 ps        398.8 ps        428.2 ps
-FF           292.4 ps        311.1 ps        350.9 ps        375.6 ps
+SS           397.0 ps        427.4 ps        509.0 ps        548.3 ps
+TT           324.8 ps        346.9 ps        408.7 ps        439.9 ps
+FF           287.1 ps        304.8 ps        361.1 ps        387.6 ps
 ============ =============== =============== =============== ===============
 
 The GDS holds one label for each supply net, so a supply pin of the slice is
