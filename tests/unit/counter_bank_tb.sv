@@ -281,6 +281,57 @@ module counter_bank_tb;
     if (model[100] != {ALL_ONES, ALL_ONES} || model[101][31:0] != ALL_ONES || model[103][31:0] != ALL_ONES)
       $display("BENCH FAIL saturation case does not reach all ones in the model");
 
+    // Count across every carry boundary of both halves
+    // Words 0 to 95 start at 2^n - 1 - r for n = 1 to 32 and r = 0 to 2 (counter B with 33 - n), and are
+    // hit in turn so that every read comes from the macro. Words 96 to 127 take three back-to-back hits
+    // from 2^(k+1) - 2, so that the carry into bit k + 1 comes from the write register.
+    $display("carry boundaries");
+    errors_before = write_errors;
+    for (int w = 0; w < 96; w++) begin
+      int bits_a;
+      int below;
+      bits_a = w / 3 + 1;
+      below = w % 3;
+      model[w] = {32'((64'd1 << (33 - bits_a)) - 1 - below), 32'((64'd1 << bits_a) - 1 - below)};
+    end
+    for (int k = 0; k < 32; k++)
+      model[96 + k] = {32'((64'd1 << (32 - k)) - 2), 32'((64'd1 << (k + 1)) - 2)};
+    for (int w = 0; w < BANK_WORDS; w++)
+      dut.u_ram.u_macro.mem[w] = model[w];
+    for (int step = 0; step < 4; step++) begin
+      for (int w = 0; w < 96; w++)
+        send_event(WORD_BITS'(w), 1'b1, 1'b1);
+    end
+    for (int k = 0; k < 32; k++) begin
+      for (int i = 0; i < 3; i++)
+        send_event(WORD_BITS'(96 + k), 1'b1, 1'b1);
+    end
+    finish_check("carry_boundaries", errors_before);
+
+    // Increment words that are all ones but bit k
+    // A prefix term that is forced or inverted to one only shows when every other bit below the carry is
+    // one, which no count from a run of low ones reaches. Words 0 to 31 hold the pattern and are read
+    // from the macro. Words 32 to 63 hold it less one, so that it reaches the second hit through the
+    // write register (even k) or the forward register (odd k).
+    $display("carry with one zero bit");
+    errors_before = write_errors;
+    for (int k = 0; k < 32; k++) begin
+      model[k] = {~(32'd1 << (31 - k)), ~(32'd1 << k)};
+      model[32 + k] = {~(32'd1 << (31 - k)) - 32'd1, ~(32'd1 << k) - 32'd1};
+    end
+    for (int w = 0; w < 64; w++)
+      dut.u_ram.u_macro.mem[w] = model[w];
+    for (int k = 0; k < 32; k++)
+      send_event(WORD_BITS'(k), 1'b1, 1'b1);
+    for (int k = 0; k < 32; k += 2) begin
+      send_event(WORD_BITS'(32 + k), 1'b1, 1'b1);
+      send_event(WORD_BITS'(32 + k), 1'b1, 1'b1);
+      send_event(WORD_BITS'(33 + k), 1'b1, 1'b1);
+      send_event(WORD_BITS'(32 + k), 1'b1, 1'b1);
+      send_event(WORD_BITS'(33 + k), 1'b1, 1'b1);
+    end
+    finish_check("carry_one_zero", errors_before);
+
     // Send random events, mostly on a few words
     $display("random events");
     errors_before = write_errors;

@@ -14,7 +14,7 @@ ICG_MODEL=$ROOT/tb/cells/ICGx1_ASAP7_75t_L.v
 case "$BENCH" in
   counter_bank)
     SOURCES="cov_pkg.sv cov_clock_gate.sv macro/fakeregfile_128x64.sv cov_counter_ram.sv cov_counter_bank.sv"
-    CHECKS="back_to_back every_other forward_distances saturation random clear readout write_mask busy"
+    CHECKS="back_to_back every_other forward_distances saturation carry_boundaries carry_one_zero random clear readout write_mask busy"
     ;;
   slice)
     SOURCES="cov_pkg.sv cov_clock_gate.sv macro/fakeregfile_128x64.sv cov_counter_ram.sv cov_counter_bank.sv
