@@ -66,9 +66,16 @@ that follows the two 512-event beats checks the same rule by its counts.
 The counters must be final when ``run_active`` falls, so the new run's
 clear leaves every word at zero. Two beats are needed because the clear
 drops the events that reach a bank during its 128 cycles, and only events
-of a second beat outlast it. Saturation needs 2^32 increments, which
-no simulation reaches. The model implements it, and the counter bank's
-unit bench checks it with the macro's words preloaded near 2^32 - 1.
+of a second beat outlast it.
+
+A carry into bit n of a counter needs 2^n increments on one line, and
+saturation needs 2^32. The bench runs about 10,000 cycles a second, so
+it checks the carries only up to bit 11 (``long``). It cannot start a
+counter anywhere but at zero, because every run clears the counters
+before it counts, no port writes a counter word, and sign-off's design
+check rejects a bench that reaches inside the design. The model
+implements saturation, and the counter bank's unit bench checks
+saturation and every carry with the macro's words preloaded.
 
 Unit benches
 ------------
@@ -78,8 +85,8 @@ Unit benches
 ====================== ============================================================================
 Bench                  Scope
 ====================== ============================================================================
-``counter_bank_tb``    read-modify-write against a model: both forward distances, saturation, write
-                       mask, clear with events behind it, readout reads, busy
+``counter_bank_tb``    read-modify-write against a model: both forward distances, saturation, the
+                       carries, write mask, clear with events behind it, readout reads, busy
 ``event_path_tb``      packer, queue and dispatch: every event once on its bank, line order in each
                        bank, packer cycles per beat, full rate for fitting beats, latency from detect
                        to dispatch, reset in mid-traffic, at widths 6, 7 and 8
@@ -90,6 +97,20 @@ Bench                  Scope
 ``reg_bridge_tb``      the handshake across clocks, accesses against each reset
 ``readout_tb``         order, ``dma_last``, hold under back-pressure, rate, reset
 ====================== ============================================================================
+
+The counter bank bench writes the macro's array directly. Its two carry
+checks count across every carry of both halves. ``carry_boundaries``
+starts them at 2^n - 1 - r for n from 1 to 32 and r from 0 to 2, which
+shows a carry prefix term that is stuck at 0. ``carry_one_zero`` starts
+them at all ones but bit k, for each k, and shows a term that is stuck
+at 1 or inverted, because only such a word has every other bit below the
+carry set. Both checks count through the macro's read data, and the
+second also through both forward registers. The three carry survivors
+of the sign-off mutants below fail both checks when they are applied by
+hand to a copy of the RTL (``RTL_DIR``), and each of them passed the
+bench on all three seeds before the checks were added. The survivor at
+the macro's write data fails the readout check, which preloads random
+words.
 
 Own scripts
 -----------
@@ -104,19 +125,19 @@ reset.
 Sign-off runs the bench on the RTL (``bench``), measures coverage
 (``coverage``) and injects mutants (``mutants``) at each level. The slice is
 tested where it stands, through the top-level bench, with all eleven runs.
-At the top the bench caught 28 of 30 mutants and 18 of 20 in control logic,
-and covered 99.7% of lines and 99.6% of branches. In the slice it covered
-100% of lines and branches (run s4), and it caught 28 of 30 mutants and
-20 of 20 in control logic. These mutants survived in the slice:
+At the top the bench caught 28 of 30 mutants and 18 of 20 in control logic
+(run m1), and covered 99.7% of lines and 99.6% of branches. In the slice it
+covered 100% of lines and branches (run s4), and it caught 28 of 30 mutants
+and 20 of 20 in control logic (run m2). These mutants survived in the slice:
 
 ====================================== =========================================================
-Mutant                                 Why no test catches it
+Mutant                                 Why the bench does not catch it
 ====================================== =========================================================
 carry prefix term of counter A over    changes a count only at about 2^26 increments on one
 bits 23 to 25 stuck at 0 in bank 0     line, several minutes of simulation against the 40 s
-                                       budget of all runs
+                                       budget of all runs (caught by ``counter_bank_tb``)
 carry prefix term of counter A over    changes a count only at about 2^27 increments on one
-bits 27 to 29 inverted in bank 0       line
+bits 27 to 29 inverted in bank 0       line (caught by ``counter_bank_tb``)
 ====================================== =========================================================
 
 ``pack_busy | queue_busy`` stuck at 0 in the slice's empty report survived
@@ -131,19 +152,34 @@ new run's clear and are counted in it.
 These mutants survived at the top:
 
 ====================================== =========================================================
-Mutant                                 Why no test catches it
+Mutant                                 Why the bench does not catch it
 ====================================== =========================================================
 counter B bit 21 stuck at 0 at the     needs 2^21 counts on one line, several minutes of
-macro's write data                     simulation against the 40 s budget of all runs
+macro's write data                     simulation against the 40 s budget of all runs (caught by
+                                       ``counter_bank_tb``)
 ``base[25]`` inverted in the carry     changes only the carry into bit 27 and above, about 2^26
-prefix of counter A                    counts
-``< 0`` read as ``< 1`` in the         the two versions differ only at an offset of exactly 0,
-packer's ``next_segment_offset``       where both keep the row parked until the next load, so no
-                                       output changes (found by reasoning, the prover timed out)
-``take`` stuck at 1 in detect's        ``det_count`` feeds only the busy terms of ``sts_empty``,
-``det_count``                          and another busy term covers every case it changes
-                                       (found by reasoning, not proved)
+prefix of counter A                    counts (caught by ``counter_bank_tb``)
+``< 0`` read as ``< 1`` in the         an offset of 0 steps to -6 and is held there, but the
+packer's ``next_segment_offset``       mutant holds it at 0. Only the compare with 12 reads the
+                                       offset, and it is true for both, so no output changes
+                                       (checked by hand, the prover timed out)
+``take`` stuck at 1 in detect's        while the detect register holds, ``det_count`` takes the
+``det_count``                          flag of the next beat, so the two differ only at a window
+                                       edge. ``det_count`` feeds only the busy terms of
+                                       ``sts_empty``. The register holds only while the packer
+                                       emits a counted beat, whose events keep another busy term
+                                       high until the held beat has left the packer (checked by
+                                       reasoning, not proved)
 ====================================== =========================================================
+
+Sign-off runs only the top-level bench, so the carry mutants stay
+survivors there. A preload from the bench could not be written once for
+all of sign-off's simulations either. The mutants check simulates the
+design as Yosys flattens it, where the macro of bank 3 in slice 5 is the
+single instance ``u_slice[5].u_slice.g_bank[3].u_bank.u_ram.u_macro``
+under ``dut`` and the RTL's path does not elaborate. The netlists that
+gatesim runs are flattened as well, and at the top each slice is its own
+netlist.
 
 Gate-level runs
 ---------------
