@@ -48,6 +48,7 @@ ci-layout:
 # Everything that CI runs on a landing, the function checks beside the layout
 ci:
 	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) unit
 	$(MAKE) reset-xcheck
 
 # Hand-off views of both levels: GDS, netlist, SPEF of each corner, SDC of each mode, LEF and Liberty of
