@@ -126,9 +126,11 @@ Sign-off runs the bench on the RTL (``bench``), measures coverage
 (``coverage``) and injects mutants (``mutants``) at each level. The slice is
 tested where it stands, through the top-level bench, with all eleven runs.
 At the top the bench caught 28 of 30 mutants and 18 of 20 in control logic
-(run m1), and covered 99.7% of lines and 99.6% of branches. In the slice it
-covered 100% of lines and branches (run s4), and it caught 28 of 30 mutants
-and 20 of 20 in control logic (run m2). These mutants survived in the slice:
+(run t13, and the same again at commit ``6fb8c47``), and covered 99.7% of
+lines and 99.6% of branches. In the slice it covered 100% of lines and
+branches (run s4), and it caught 28 of 30 mutants and 20 of 20 in control
+logic (run s12, and the same again at commit ``6fb8c47``). These mutants
+survived in the slice:
 
 ====================================== =========================================================
 Mutant                                 Why the bench does not catch it
