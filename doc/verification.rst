@@ -80,7 +80,8 @@ saturation and every carry with the macro's words preloaded.
 Unit benches
 ------------
 
-``make unit`` runs them. Each ends with a line ``N passed, M failed``.
+``make unit`` runs them, and so do the landing checks (``make ci``).
+Each ends with a line ``N passed, M failed``.
 
 ====================== ============================================================================
 Bench                  Scope

@@ -87,7 +87,7 @@ timed by the routed slice's Liberty views.
 | Latency | 11 cycles for a fitting beat | every counter write at the eleventh edge | `test=latency`, unit bench `write_latency` |
 | Testbench on RTL and netlists | every run passes | 11 of 11 on the RTL; gate-level 22 of 22 at each level | signoff `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | slice 100% of lines and branches; top 99.7% of lines, 99.6% of branches | signoff `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | slice 28 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | signoff `mutants`, runs s12, t13 |
+| Mutants | 85% of 30, 70% of 20 in control | slice 28 of 30 and 20 of 20; top 28 of 30 and 18 of 20; the four counter survivors fail the counter bank's unit bench, which sign-off does not run | signoff `mutants`, runs s12, t13; `make unit` |
 | Equivalence and RTL match | proved | pass at both levels, with scan held off | signoff `equiv`, `rtl` |
 | Crossings | every crossing listed | pass at both levels | signoff `crossings` |
 | Four-state reset | no unknown control output | pass | `make reset-xcheck` |
@@ -199,8 +199,8 @@ The landing checks, which CI runs:
 This runs signoff's lock, design, bench, coverage and mutants checks, the
 slice's flow through placement with its gate checks and floorplan check,
 the top through placement on the placed slice's views with its own gate and
-floorplan checks, an early sign-off of each level, and the four-state reset
-simulation. A clean clone took 1,802 s (about 30 minutes) at commit
+floorplan checks, an early sign-off of each level, the unit benches and the
+four-state reset simulation. A clean clone took 1,802 s (about 30 minutes) at commit
 `7e2d37e` and 2,949 s at commit `abac2ec`, which changes documents and the
 text of a pending row.
 
