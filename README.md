@@ -200,9 +200,9 @@ This runs signoff's lock, design, bench, coverage and mutants checks, the
 slice's flow through placement with its gate checks and floorplan check,
 the top through placement on the placed slice's views with its own gate and
 floorplan checks, an early sign-off of each level, the unit benches and the
-four-state reset simulation. A clean clone took 1,802 s (about 30 minutes) at commit
-`7e2d37e` and 2,949 s at commit `abac2ec`, which changes documents and the
-text of a pending row.
+four-state reset simulation. A clean clone took 2,459 s (about 41 minutes)
+at commit `dec9cad`, with the unit benches, while another clean clone
+ran beside it; later commits change documents only.
 
 Other targets:
 
