@@ -189,14 +189,14 @@ rules-bad: build/savory_cov/final.odb build/cov_slice/final.odb
 	      -log $(OWN_BAD_RULES)/$$name.$$copy.log > /dev/null; echo $$? > $(OWN_BAD_RULES)/$$name.$$copy.rc; \
 	  done; \
 	  if [ "$$(cat $(OWN_BAD_RULES)/$$name.bad.rc)" = 0 ] || \
-	      ! grep -q "^$$key:reserved_tracks *FAIL" $(OWN_BAD_RULES)/$$name.bad.log; then \
+	      ! grep -q "^$$key-reserved_tracks *FAIL" $(OWN_BAD_RULES)/$$name.bad.log; then \
 	    echo "FAIL rules-bad: the reserved-track rule passed the damaged copy of $$name"; status=1; continue; \
 	  fi; \
 	  sort $(OWN_BAD_RULES)/$$name.final.details > $(OWN_BAD_RULES)/$$name.final.sorted; \
 	  sort $(OWN_BAD_RULES)/$$name.bad.details > $(OWN_BAD_RULES)/$$name.bad.sorted; \
 	  comm -13 $(OWN_BAD_RULES)/$$name.final.sorted $(OWN_BAD_RULES)/$$name.bad.sorted > $(OWN_BAD_RULES)/$$name.new; \
 	  lost=$$(comm -23 $(OWN_BAD_RULES)/$$name.final.sorted $(OWN_BAD_RULES)/$$name.bad.sorted | wc -l); \
-	  found=$$(grep -c "^$$key:reserved_tracks " $(OWN_BAD_RULES)/$$name.new); \
+	  found=$$(grep -c "^$$key-reserved_tracks " $(OWN_BAD_RULES)/$$name.new); \
 	  if [ $$found -ne $$expected ] || [ $$(wc -l < $(OWN_BAD_RULES)/$$name.new) -ne $$expected ] || [ $$lost -ne 0 ]; then \
 	    echo "FAIL rules-bad: $$name: $$found new reserved-track findings, $$expected damaged shapes, $$lost findings lost"; \
 	    status=1; continue; \

@@ -6,7 +6,9 @@
 #   RULE_RESERVED       tracks: the reserved M7 tracks are the gaps that the rules stage left in the level's
 #                       M7 track grid (the top); layer: the level routes below M7, so that the top's M7 runs
 #                       over it, and it may hold no M7 shape at all (the slice)
-#   RULE_KEY            the prefix of the rules' keys in signoff/pending (top-rule-report, slice-rules)
+#   RULE_KEY            the prefix of the rules' keys in signoff/pending (top-rule-report, slice-rules); a rule's
+#                       key is the prefix, a hyphen and the rule's name (top-rule-report-clock_trunk), with no
+#                       colon; a row whose key starts with the prefix but names no rule of this report fails
 #   RULE_PENDING        the pending list, signoff/pending unless set
 #   RULE_DETAILS        a file for every finding of every rule, where the report prints the first 20 (optional)
 # Each rule prints one line with its key, PASS or FAIL and its figure; a failure also says whether the pending
@@ -37,13 +39,13 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
-# Rows of the pending list under this report's key
+# Rows of the pending list under this report's key, a row with an older or mistyped key among them
 set pending {}
 set channel [open $pending_file]
 foreach line [split [read $channel] \n] {
   set key [lindex [split [string trim $line]] 0]
   if {$key eq "" || [string match "#*" $key]} continue
-  if {$key eq $::env(RULE_KEY) || [string match "$::env(RULE_KEY):*" $key]} {
+  if {[string match "$::env(RULE_KEY)*" $key]} {
     dict set pending $key [string trim [string range [string trim $line] [string length $key] end]]
   }
 }
@@ -59,7 +61,7 @@ if {[info exists ::env(RULE_DETAILS)]} {
 
 # Print one rule's result
 proc rule {name ok figure {details {}}} {
-  set key "$::env(RULE_KEY):$name"
+  set key "$::env(RULE_KEY)-$name"
   lappend ::judged $key
   set note ""
   if {!$ok} {

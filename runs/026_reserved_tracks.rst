@@ -36,7 +36,7 @@ track's centre line, that is closer than the layer's spacing to a
 minimum-width wire on it. The slice routes below M7, and the top's M7 with
 its reserved tracks runs over it, so the slice may hold no M7 shape at
 all. Each rule has its own result and its own key in ``signoff/pending``
-(``top-rule-report:clock_trunk`` and so on); a row under the report's key
+(``top-rule-report-clock_trunk`` and so on); a row under the report's key
 that names no rule, or a rule that passes, fails the report.
 
 ``make rules-bad`` writes a damaged copy of each level's final database
@@ -102,7 +102,7 @@ Slice rule report               yes  padding clean, 0 trunk segments below M5 on
                                      nets, no M7 shape
 Top rule report                 no   padding clean, reserved M7 tracks clean, 587 trunk
                                      segments (424.21 um) below M6 on 278 trunk nets
-                                     (pending, ``top-rule-report:clock_trunk``)
+                                     (pending, ``top-rule-report-clock_trunk``)
 Rule report on damaged copies   yes  ``make rules-bad``: the 5 shapes at the top and the
                                      2 in the slice found, beside the levels' own findings
 Utilization, outline            yes  52.39%; 7.47:1, 9 of 9 floorplan items

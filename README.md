@@ -126,7 +126,7 @@ Open items:
   in the last strays rounds cleared that fault but left two against an
   ICG's output (run t11c). The records *Clock trunk on its own layers*,
   *Clock trunk, fourth attempt* and *Clock trunk stage in the build* give
-  the causes. `signoff/pending` lists it under `top-rule-report:clock_trunk`,
+  the causes. `signoff/pending` lists it under `top-rule-report-clock_trunk`,
   a key that covers the trunk rule alone.
 - Thin margins. The slice has setup +5.0 ps at SS and hold +1.8 ps at FF;
   the probe inputs keep 2.5 ps of flat hold at FF behind the top ECO's hold
