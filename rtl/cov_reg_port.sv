@@ -38,6 +38,7 @@ module cov_reg_port (
   logic        local_begin;
   logic        status_write;
   logic [31:0] local_rdata;
+  logic        bridge_write;
 
   // Sample the request pin
   always_ff @(posedge reg_clk) begin
@@ -58,8 +59,10 @@ module cov_reg_port (
   assign clk_in_reset = !clk_running;
 
   // Decode the local addresses
+  // An access starts only while reg_req is still high, so its direction, address and write data are
+  // the pins as the host holds them for the access, not what it drives after it let go of the bus.
   assign local_access = (reg_addr[15:4] == 12'h000);
-  assign local_begin = (state == PORT_IDLE) & request & local_access;
+  assign local_begin = (state == PORT_IDLE) & request & reg_req & local_access;
   assign status_write = local_begin & reg_write & (reg_addr[3:2] == 2'd1);
 
   always_comb begin
@@ -82,7 +85,14 @@ module cov_reg_port (
   end
 
   // Start a bridge access for the other addresses
-  assign bridge_start = (state == PORT_IDLE) & request & !local_access & bridge_idle;
+  assign bridge_start = (state == PORT_IDLE) & request & reg_req & !local_access & bridge_idle;
+
+  // Keep the direction of a bridge access for its read data
+  always_ff @(posedge reg_clk) begin
+    if (bridge_start) begin
+      bridge_write <= reg_write;
+    end
+  end
 
   // Run the four-phase handshake
   always_ff @(posedge reg_clk) begin
@@ -120,7 +130,7 @@ module cov_reg_port (
     if (local_begin) begin
       reg_rdata <= reg_write ? 32'd0 : local_rdata;
     end else if (state == PORT_BRIDGE & bridge_done) begin
-      reg_rdata <= reg_write ? 32'd0 : bridge_rdata;
+      reg_rdata <= bridge_write ? 32'd0 : bridge_rdata;
     end
   end
 
