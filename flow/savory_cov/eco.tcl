@@ -63,6 +63,23 @@ proc probe_pins_short {pins margin} {
   return $short
 }
 set probe_short [probe_pins_short $probe_pins $probe_hold_margin]
+
+# Find the clock nets with a sink over the clock slew margin at the slow corner
+# The specification's clock slew limit of 60 ps holds at TT, and the tree is built to meet it at SS, whose
+# slew is never less. The margin covers the difference between this SPEF and sign-off's extraction.
+set clock_slew_margin 55
+proc slow_clock_nets {margin} {
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $margin} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+set slow_clock [slow_clock_nets $clock_slew_margin]
+puts "eco: [llength $slow_clock] clock nets with a sink over $clock_slew_margin ps of slew"
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set slews [sta::max_slew_violation_count]
@@ -71,7 +88,8 @@ puts [format "eco: setup %.1f ps, hold %.1f ps, %d probe pins under %d ps of hol
   $setup $hold $probe_short $probe_hold_margin $slews $capacitances]
 
 # Keep the routed database as it is when its timing is met
-if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $probe_short == 0 && $slews == 0 && $capacitances == 0} {
+if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $probe_short == 0 && $slews == 0 && $capacitances == 0 &&
+    [llength $slow_clock] == 0} {
   puts "eco: routed timing met, no change"
   save_stage eco
   exit 0
@@ -121,7 +139,33 @@ for {set round 1} {$round <= 2} {incr round} {
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $guard_margin -max_buffer_percent 100
 set_dont_use $hold_cells
 
-# Legalize only the new and resized cells, with every unchanged cell locked in place
+# Move the driver of each slow clock net to the middle of its sinks
+# In run t15 a leaf buffer of the readout stood 20 to 37 um from its 21 flops, and the wire alone took the
+# far sinks from 25 ps to 66 ps of slew at TT. The legalization below finds the nearest free site. The moved
+# nets keep their old SPEF in this session, so their new slew is read by sign-off, not here.
+foreach net $slow_clock {
+  set driver ""
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {$driver eq "" || ![llength $xs]} continue
+  set box [$driver getBBox]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - ([$box xMax] - [$box xMin]) / 2}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - ([$box yMax] - [$box yMin]) / 2}]
+  puts "eco: clock net [$net getName]: [$driver getName] moved from [$driver getLocation] toward $x $y"
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+}
+
+# Legalize only the new, resized and moved cells, with every unchanged cell locked in place
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -186,6 +230,12 @@ if {$violations > 0} {
 
 # Report the repaired timing on the placement estimate of the new wires
 puts [format "eco: %d probe pins under %d ps of hold after the repair" [probe_pins_short $probe_pins $probe_hold_margin] $probe_hold_margin]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [$inst getLocation]} {
+    puts "eco: [$inst getName] now at [$inst getLocation]"
+  }
+}
 report_corner_slacks $build/reports/eco_after_slack.txt
 report_cell_counts $build/reports/eco_counts.txt
 save_stage eco
