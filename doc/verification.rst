@@ -52,6 +52,20 @@ Run             What it checks
                 the window's end with flagged beats parked behind it.
 =============== ===========================================================================
 
+The ``reset_reg`` run also lets ``reg_rst_n`` fall during reads of ``ID``
+and ``WINDOW_OFFSET``, from 7 ns before to 0.5 ns after an edge, with the
+request raised one to six ``reg_clk`` cycles before that edge. Just after
+the edge the host lowers ``reg_req`` and drives a write of other data to
+``RESET_STATUS`` or ``WINDOW_OFFSET``, which the interface allows once the
+request is down. Every acknowledge given before the reset reaches the port
+must carry the value of the register that was read, and both registers are
+read back against the model after the reset. The run fails if no
+``clk``-domain read was acknowledged after the host let go of it, so the
+sweep keeps reaching the read whose acknowledge is in the synchronizer as
+the reset falls. A bridge access that starts after the request falls
+reaches the ``clk`` half only while that half is in reset, so it changes no
+register and the run cannot see it.
+
 The counters' write latency is not visible at the ports. The bench checks
 it through ``run_active``, whose fall bound adds the status path to the
 latency of the last counted beat. The fall also has a floor. No event is

@@ -1737,6 +1737,79 @@ module savory_cov_tb;
     clk_reset(24.0, "end of the readout");
   endtask
 
+  // Read met by reg_rst_n, with the host driving a write on the bus once its request is down
+  task automatic reset_handover_trial(input bit [15:0] address, input int lead, input real fall_offset,
+                                      input bit [15:0] next_address, input bit [31:0] next_data,
+                                      output bit late_ack);
+    bit [31:0] expected;
+    real edge_time;
+    real fall_time;
+    real change_time;
+    logic ack_before;
+
+    expected = model.read_register(address);
+    late_ack = 1'b0;
+    while (reg_in_use) @(negedge reg_clk);
+    reg_in_use = 1'b1;
+    while (reg_ack !== 1'b0) @(negedge reg_clk);
+
+    // Raise the read just after an edge
+    @(posedge reg_clk);
+    edge_time = $realtime;
+    fall_time = edge_time + lead * reg_period + fall_offset;
+    change_time = edge_time + lead * reg_period + 1.0;
+    #(0.5);
+    note($sformatf("read of 0x%04h %0d cycles ahead, reg_rst_n at %0.1f ns, then a write to 0x%04h",
+                   address, lead, fall_offset, next_address));
+    reg_write = 1'b0;
+    reg_addr = address;
+    reg_wdata = '0;
+    reg_req = 1'b1;
+
+    fork
+      // Drop reg_rst_n for its minimum length
+      begin
+        #(fall_time - $realtime);
+        reg_rst_n = 1'b0;
+        #(32.0);
+        reg_rst_n = 1'b1;
+      end
+
+      // Let go of the request and drive a write
+      begin
+        #(change_time - $realtime);
+        reg_req = 1'b0;
+        reg_write = 1'b1;
+        reg_addr = next_address;
+        reg_wdata = next_data;
+      end
+
+      // Check every acknowledge until the reset ends
+      begin
+        ack_before = 1'b0;
+        while ($realtime < fall_time + 32.0 + reg_period) begin
+          @(negedge reg_clk);
+          if (reg_ack === 1'b1 && reg_rdata !== expected) begin
+            fail($sformatf("read of 0x%04h acknowledged with 0x%08h around reg_rst_n, expected 0x%08h %s",
+                           address, reg_rdata, expected,
+                           $sformatf("(request %0d cycles ahead, fall at %0.1f ns, bus then 0x%04h)", lead, fall_offset, next_address)));
+          end
+          if (reg_ack === 1'b1 && ack_before !== 1'b1 && $realtime - reg_period / 2.0 > change_time) late_ack = 1'b1;
+          ack_before = reg_ack;
+        end
+      end
+    join
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    reg_in_use = 1'b0;
+
+    // Read back what the bus could have written
+    reg_expect_model(ADDR_WINDOW_OFFSET, $sformatf("WINDOW_OFFSET after a read of 0x%04h met reg_rst_n", address));
+    clk_reset_seen_expected = 1'b0;
+    reg_expect(ADDR_RESET_STATUS, 32'h0, "RESET_STATUS after a read met reg_rst_n");
+  endtask
+
   // reg_rst_n alone
   task automatic test_reset_reg();
     bit [31:0] classes [SLICES];
@@ -1748,6 +1821,9 @@ module savory_cov_tb;
     bit [15:0] address;
     bit write;
     int span;
+    real fall_offsets [4] = '{-7.0, -4.0, -1.0, 0.5};
+    bit late_ack;
+    int late_reads;
 
     for (int sl = 0; sl < SLICES; sl++) classes[sl] = random_classes();
     configure(0, 0, classes);
@@ -1787,6 +1863,24 @@ module savory_cov_tb;
       end
     end
     note("reg_rst_n swept over every cycle of an access");
+
+    // Reads met by reg_rst_n, around the edges where ID and a clk-domain read are acknowledged
+    // The fall offsets are taken from the edge after which the host lets go, so the reset reaches the port
+    // one or two edges after the host has driven a write on the bus.
+    late_reads = 0;
+    reg_write_word(ADDR_WINDOW_OFFSET, 32'h5D1F_E727);
+    foreach (fall_offsets[i]) begin
+      for (int lead = 1; lead <= 2; lead++) begin
+        reset_handover_trial(ADDR_ID, lead, fall_offsets[i], ADDR_RESET_STATUS, 32'h2, late_ack);
+        reset_handover_trial(ADDR_ID, lead, fall_offsets[i], ADDR_WINDOW_OFFSET, 32'hA2E0_18D8, late_ack);
+      end
+      for (int lead = 3; lead <= 6; lead++) begin
+        reset_handover_trial(ADDR_WINDOW_OFFSET, lead, fall_offsets[i], ADDR_WINDOW_OFFSET, 32'hA2E0_18D8, late_ack);
+        if (late_ack) late_reads++;
+      end
+    end
+    note($sformatf("reg_rst_n swept around the acknowledge of reads, %0d clk-domain reads acknowledged after the host let go", late_reads));
+    if (late_reads == 0) fail("bench: no clk-domain read was acknowledged after the host let go of it");
     stop_run(s);
     wait_stopped();
     set_all_background(BEAT_IDLE);
