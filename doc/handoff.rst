@@ -10,13 +10,11 @@ figures that the chip must meet when it places the block. The ports are
 described in *Savory-COV interface*, and the rest of the chip-level rules in
 *Savory-COV integration notes*.
 
-The figures below come from release run 1.1, ``make signoff`` on a clean
-checkout (run s12 for the slice, run t13 for the top, run record *Release
-run 1.1*), in which both levels read ``SIGNOFF PASS`` in their whole and
-their release runs. The table of the top models' ``clk`` latencies comes
-from run t14, a second build of release 1.1's flow from an empty build
-folder (run record *Reserved M7 tracks on the routed top*), whose models the
-views check read.
+The figures below come from release 1.2: the top of run t16 (run record
+*Register port change and release 1.2*) on the slice of run s13, a second
+build of release 1.1's flow from an empty build folder (run record
+*Reserved M7 tracks on the routed top*), whose figures equal those of
+release run 1.1. Both levels read ``SIGNOFF PASS`` in their release runs.
 
 Views
 -----
@@ -59,7 +57,7 @@ The top's abstract covers M1 to M6, M8 and M9 over the whole block. On M7 it
 leaves a lane of 0.096 um open on each reserved track (a minimum M7 wire with
 its spacing on both sides) from the south edge to the north edge, and covers
 the rest. The rule report reads the routed top's own M7 shapes, vias and
-patches included, and finds none in a lane (run t14). Its supply pins are squares on the M9 straps, as wide as a strap,
+patches included, and finds none in a lane (runs t14 and t16). Its supply pins are squares on the M9 straps, as wide as a strap,
 one at each feed point of the drop analysis. The slice's abstract covers M1 to
 M6 and brings out its M6 supply straps as pins.
 
@@ -106,15 +104,15 @@ its place. Note that ``report_clock_latency`` must be given
 ``-include_internal_latency`` here: without it, OpenSTA compares each sink's
 whole latency against the part outside the slice of the sink kept so far,
 and the latest latency it reports at FF is a slice pin at 209.3 ps, not a
-register. The top's models of run t14 give these latencies of
+register. The top's models of run t16 give these latencies of
 ``clk``, each within 0.1 ps of the check's own figure.
 
 ============ =============== =============== =============== ===============
 ``clk``      Earliest rise   Earliest fall   Latest rise     Latest fall
 ============ =============== =============== =============== ===============
-SS           397.0 ps        427.4 ps        509.0 ps        548.3 ps
-TT           324.8 ps        346.9 ps        408.7 ps        439.9 ps
-FF           287.1 ps        304.8 ps        361.1 ps        387.6 ps
+SS           386.3 ps        416.1 ps        489.7 ps        526.0 ps
+TT           315.3 ps        336.5 ps        389.2 ps        415.8 ps
+FF           278.6 ps        295.1 ps        340.7 ps        363.4 ps
 ============ =============== =============== =============== ===============
 
 The GDS holds one label for each supply net, so a supply pin of the slice is
@@ -126,7 +124,7 @@ net.
 Integration requirements
 ------------------------
 
-Each requirement is given with its figure from runs s12 and t13.
+Each requirement is given with its figure from runs s13 and t16.
 
 ================================= =============================================================
 Requirement                       Figure
@@ -134,15 +132,15 @@ Requirement                       Figure
 Clock arrival at the block's      the fabric's launch and capture flops and the host DMA's
 registers, from the ``clk`` pin   flops must be clocked at the mean arrival of ``clk`` at the
                                   block's registers, from which every port budget counts:
-                                  501.8 ps at SS (latest register 546.1 ps) and 354.4 ps at FF
-                                  (latest 386.0 ps) over both levels' registers, from flat
-                                  timing; the top's own timing reads 484.3, 385.7 and 333.1 ps at SS, TT and FF
+                                  486.4 ps at SS (latest register 525.9 ps) and 341.3 ps at FF
+                                  (latest 364.5 ps) over both levels' registers, from flat
+                                  timing; the top's own timing reads 470.5, 372.7 and 320.3 ps at SS, TT and FF
 Bumps of each rail                a 30 um grid over the whole block, VSS half a pitch from VDD in
                                   both directions, each bump on a pad of at least 10 um over M9;
                                   the drop analysis feeds each pad at points 2 um apart along the
                                   M9 straps of its rail under it (the top's supply pins)
 Current of each slice             90.1 mW on the workload at TT, about 129 mA at 0.7 V
-Power of the block                726.1 mW on the workload at TT, the eight slices included
+Power of the block                726.3 mW on the workload at TT, the eight slices included
 Reserved M7 tracks                one in four, 0.256 um apart, 4,185 tracks, the first at
                                   x = 0.208 um; each is open over the whole block
 Minimum input delay of the probe  0 ps at the top's probe pins from the mean clock arrival at
@@ -157,10 +155,9 @@ Static drop                       slice 0.53% from its M6 pins (limit 0.75%); to
                                   through both levels against 2.5%
 ================================= =============================================================
 
-Flat timing across both levels passes, with 1.8 ps of hold at FF (2.5 ps
-on the probe inputs, behind the top ECO's hold cells at the slices' probe
-pins) and a clock skew of 83.6 ps at SS against 100 ps. These figures come
-from the same release run.
+Flat timing across both levels passes, with 1.8 ps of hold at FF (7.9 ps
+on the probe inputs) and a clock skew of 74.8 ps at SS against 100 ps.
+These figures come from run t16.
 
 What was not checked
 --------------------
@@ -172,7 +169,7 @@ that left out the slices' own latency (up to 135 ps), and failed the FF
 model on figures that came from no register. After that change, ``make
 check-views`` passes on runs s10 and t10: the pin checks of both levels,
 the reserved-track check, and all six timing models at SS, TT and FF. It
-passes on runs s12 and t13 as well.
+passes on runs s12 and t13, and on runs s13 and t16, as well.
 
 The timing check compares the models in the flow's mode only, in which
 ``scan_en`` is free, because the views are written in that mode. It compares

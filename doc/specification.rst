@@ -417,19 +417,18 @@ Top die            1,071.6 x 143.4 um       eight slice dies in one row,
                                             and the strip
 ================== ======================== ===============================
 
-Status at release 1.1
+Status at release 1.2
 ---------------------
 
-Release 1.1 is the block as this specification describes it, built from
-one clean run of the flow at both levels. Both ``cov_slice`` and
-``savory_cov`` are signed off (``SIGNOFF PASS``, whole and release runs),
-and every limit of this specification is met except one technology rule at
-the top:
+Release 1.2 is the block as this specification describes it. Both
+``cov_slice`` and ``savory_cov`` are signed off (``SIGNOFF PASS`` in their
+release runs), and every limit of this specification is met except one
+technology rule at the top:
 
 ================================= ============================ =====================================
 Item                              Figure at release            Reason
 ================================= ============================ =====================================
-Clock nets on M6 and M7 at the    587 trunk segments (424.2    short jogs that the detailed router
+Clock nets on M6 and M7 at the    415 trunk segments (230.3    short jogs that the detailed router
 top                               um) below M6                 makes near the trunk's buffers and
                                                                gates, since it keeps no layer range
                                                                of its own
@@ -439,4 +438,4 @@ The slice meets the rule since its build routes the trunk again on M5 and
 M6 after the detailed route (at release 1.0 it had 92 segments below M5).
 The reserved M7 tracks and the padding rule are met at both levels.
 The README lists the attempts at the top's rule, and *Savory-COV release
-1.1* the other known limits of the release.
+1.2* the other known limits of the release.
