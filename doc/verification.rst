@@ -14,7 +14,7 @@ Top-level runs
 --------------
 
 Each run is one entry of ``tb/runs.txt`` and ends with ``BENCH PASS`` or
-``BENCH FAIL``. All runs together take about 15 to 20 s in Verilator.
+``BENCH FAIL``. All runs together take about 25 s in Verilator.
 
 =============== ===========================================================================
 Run             What it checks
@@ -141,10 +141,15 @@ Sign-off runs the bench on the RTL (``bench``), measures coverage
 (``coverage``) and injects mutants (``mutants``) at each level. The slice is
 tested where it stands, through the top-level bench, with all eleven runs.
 At the top the bench caught 28 of 30 mutants and 18 of 20 in control logic
-(run t13, and the same again at commit ``6fb8c47``), and covered 99.7% of
-lines and 99.6% of branches. In the slice it covered 100% of lines and
-branches (run s4), and it caught 28 of 30 mutants and 20 of 20 in control
-logic (run s12, and the same again at commit ``6fb8c47``). These mutants
+(the release run of run t16 at commit ``1f0295b``), and covered 99.7% of
+lines and 99.6% of branches. Run t16's whole run, on the bench before the
+reads met by ``reg_rst_n`` were added, caught 17 of 20 in control: the
+load enable of ``bridge_write`` stuck at 1 survived, since it behaves as
+the design while the host keeps ``reg_write`` until it lowers ``reg_req``,
+and the ``reset_reg`` run now catches it. In the slice the bench covered
+100% of lines and branches (run s4), and it caught 28 of 30 mutants and 20
+of 20 in control logic (run s12, and the same again at commits ``6fb8c47``
+and ``1f0295b``). These mutants
 survived in the slice:
 
 ====================================== =========================================================
