@@ -514,3 +514,36 @@ the runs that decided something are beside this table.
      - 0 router markers; reserved M7 tracks clean
      - 2,453.6 own
      - ``026_reserved_tracks.rst``
+   * - t15
+     - savory_cov
+     - 4a6a136
+     - register port change: synthesis to GDS and views on run s13's slice; ECO found timing met and changed nothing; whole ``signoff run`` stopped after ``clocks`` failed (slew 66.3 ps at TT on one readout leaf net, limit 60) with every other ended check passed
+     - +16.3 (ECO's own)
+     - 0
+     - +15.7 (FF, ECO's own)
+     - 0
+     - 0 router markers
+     - 2,487.6 own
+     - ``027_register_port_rebuild.rst``
+   * - t16
+     - savory_cov
+     - a283360 (flow); 1f0295b (release runs)
+     - release 1.2: run t15's route, the ECO moving that net's buffer to its sinks, final, GDS, views; whole ``signoff run --record``: SIGNOFF PASS, 29 passed; ``--release`` at 1f0295b: SIGNOFF PASS, 30 passed (lock and record compared), mutants 28 of 30 and 18 of 20; own checks pass but the top's rule report
+     - +16.7
+     - 0
+     - +15.7 (FF)
+     - 0
+     - 0 router markers, drc and lvs clean; trunk rule 415 segments (230.3 um) below M6
+     - 2,487.6 own
+     - ``027_register_port_rebuild.rst``
+   * - s14
+     - cov_slice
+     - 4a6a136 (whole run); 1f0295b (``--release``)
+     - sign-off of run s13's slice again beside runs t15 and t16, in a copy of its build folder: whole ``signoff run``: SIGNOFF PASS, 27 passed (lock not compared, no locked limits beside the clone); ``--release``: SIGNOFF PASS, 29 passed (lock and record compared), mutants 28 of 30 and 20 of 20
+     - +5.0
+     - 0
+     - +1.8 (FF, func and shift)
+     - 0
+     - 0 router markers, drc and lvs clean
+     - 6,691.9
+     - ``027_register_port_rebuild.rst``
